@@ -1,0 +1,190 @@
+====================================
+Hasparren-WDF engine design review
+====================================
+
+The runs named ``test=...`` are the testbench's runs, as listed by their
+plusargs in design.json.
+
+Each row is a failing case worked through the plan, with the fix that the
+design now carries or the reason for none. Rows 1 to 16 were found in the plan
+before design work began, and rows 17 to 20 in later changes to the
+architecture. The fixes are described in the document *Hasparren-WDF engine
+specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 36 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``out_ready`` stays low for three frames at full load. Passes go on, so
+       the 128-entry egress queue overflows after 21 passes and probes are
+       lost.
+     - serious
+     - A pass starts only when the free egress entries, less the beats owed
+       to passes in flight, cover its samples. Backpressure stops the passes,
+       then fills the ingress queue and drops ``in_ready``.
+     - ``test=backpressure``
+   * - 2
+     - A lane converges after iteration 1 and its clocks are gated. Its
+       control-word register freezes, and the lanes behind it repeat one step
+       for the rest of the pass.
+     - serious
+     - The control-word registers run whenever a pass runs. Masking acts on
+       the datapath and register-file enables only.
+     - ``test=stagger``
+   * - 3
+     - ``core_rst_n`` alone after a completed APB write resets the core half's
+       toggle, so the write is replayed. ``apb_rst_n`` alone starts a
+       spurious access.
+     - serious
+     - Each half learns of the other's reset through a synchronizer. A
+       pending access is dropped or ends with ``apb_pslverr``, and the toggles
+       are cleared only while both halves are in reset.
+     - ``test=resets``
+   * - 4
+     - A frame of 63 beats with 64 channels active. The 64-bit queue has no
+       room for a frame marker or a channel number, so every later sample
+       goes to the wrong channel.
+     - serious
+     - Flip-flop side arrays hold the frame bit, channel and last bit of every
+       ingress entry and the frame bit of every egress entry. Channels are
+       assigned at ingress, and short and long frames have defined outcomes
+       with sticky error bits.
+     - ``test=frames``
+   * - 5
+     - A diode table over -0.7 to 0.7 V indexed by the ordered-integer form of
+       the voltage. One segment spans 0.5 to 1.0 V, the quadratic is off by
+       hundreds of percent, and voltages out of range wrap to arbitrary
+       segments.
+     - serious
+     - Segments of equal width 2^k from a base per port, with the index
+       clamped at both ends. The offset clamp of the first fix was removed
+       again (row 19).
+     - ``test=table_ends``
+   * - 6
+     - A ladder of 32 elements under one root port needs 31 dependent adaptor
+       levels, at least 155 cycles for each sweep.
+     - serious
+     - Subtrees have four levels per root port, within the plan's limit of
+       six, and the sweeps are scheduled for that depth.
+     - ``test=deep``
+   * - 7
+     - Four diode ports and 32 slots keep 72 to 76 words live in a 64-word
+       register file.
+     - serious
+     - The register file is sized from the specification's liveness count,
+       121 words.
+     - ``test=worst``
+   * - 8
+     - A 32-slot subtree with a transistor needs 66 coefficients in a 64-word
+       block, and 32 circuits with their own subtree blocks need 64 blocks.
+     - serious
+     - The Ebers-Moll couplings moved to per-port registers. The subtree
+       coefficients later left the coefficient banks altogether (row 17).
+     - ``test=transistor``
+   * - 9
+     - At L = 6 a 96 kHz frame needs 11 passes, so T must stay below 994, not
+       1,024. The Newton schedule also assumed two issues per cycle.
+     - serious
+     - T is bounded by ``1,024 x 64 / (L ceil(64/L))``, 992 at L = 6, and
+       the program comes from an issue-by-issue schedule with one issue port.
+       T = 952.
+     - ``test=workload`` (cycles per sample), ``test=paced96k``
+   * - 10
+     - The west column stacks the ingress queue and two 84 um table banks,
+       201.6 um against a die height of about 163 um.
+     - serious
+     - The table banks stand as a facing pair on each side above the south
+       row, and the queues at the ends of the south row.
+     - first floorplan run, macro legality, floorplan check in CI
+   * - 11
+     - A zero or flushed pivot gets a seed near 2^126, which the refinements
+       drive to infinity and NaN. The NaN reaches the states and stays.
+     - serious
+     - Such a pivot gets a defined value and the non-convergence flag is set.
+       The handling of its update was revised (row 20).
+     - ``test=singular``
+   * - 12
+     - ``in_ready`` is high when ``core_rst_n`` is asserted, so with a
+       synchronous reset a beat is accepted on the first edge of the reset.
+     - minor
+     - ``in_ready``, ``out_valid`` and ``apb_pready`` fall as soon as their
+       reset is asserted.
+     - ``test=resets``
+   * - 13
+     - The warm-start macro is one bank outside the rotation. A write at step
+       T - 3 meets lane 0's read at step 0 of the next pass.
+     - minor
+     - Its read and write lie at least 8 steps apart modulo T (steps 0 and
+       758), which the model checks whenever it builds the program. Every
+       bank asserts that it never sees two lane requests in one cycle.
+     - bank assertion in every run
+   * - 14
+     - 90% of flops behind gates does not bound idle power, because 2,000
+       ungated flops could be a third of the flops clocked at full load.
+     - minor
+     - Only the synchronizers, the APB handshake, the queue pointers, the
+       scheduler state and the control-word registers run ungated.
+     - ``test=idle``, ``test=partial16``
+   * - 15
+     - The block takes the whole 3% IR-drop limit, although the drops of
+       hierarchy levels add.
+     - rejected
+     - The block is one level, so 3% is its own share. The integration notes
+       state its drop for the chip's budget.
+     - IR analysis in every sign-off run
+   * - 16
+     - ``in_ready`` has 93 ps left after the 380 ps insertion delay is
+       subtracted.
+     - rejected
+     - Budgets count from the mean clock arrival at our registers, so the
+       insertion delay does not subtract and about 490 ps remain.
+     - port budgets in every sign-off run
+   * - 17
+     - 32 root matrices fill all 2,048 words of the coefficient banks, so any
+       subtree coefficients there leave room for only 16 circuits with their
+       own subtrees.
+     - serious
+     - The adaptor coefficients moved to word 3 of every table row, which
+       holds 32 sets of 32. The table no longer stores ``d2``, because the
+       lane doubles the offset. The structure nibbles moved to the upper half
+       of the warm-start row.
+     - ``test=worst``, ``test=workload``
+   * - 18
+     - A reset of one domain alone clears flops of the other domain
+       asynchronously. A flop there that is running can then change at any
+       point of its own clock cycle, for example the core half's access state
+       in the middle of a memory write.
+     - serious
+     - Each reset asserts asynchronously and releases through a two-flop
+       synchronizer in its own domain (``wdf_reset_sync``). The other domain
+       sees it only through a two-flop synchronizer of its own
+       (``wdf_sync``), on assertion and on release, and uses it as a
+       synchronous input. ``wdf_apb_core`` then drops an access that it has
+       not performed and realigns its acknowledge toggle, and
+       ``wdf_apb_slave`` ends the transfer with ``apb_pslverr`` and realigns
+       its request toggle. The toggles are cleared only while both halves see
+       both resets.
+     - ``test=resets``
+   * - 19
+     - With the offset clamped to the segment, a diode voltage that overshoots
+       beyond the table sees the current of the table's end. The residual
+       hardly reflects the overshoot, and Newton comes back only a little in
+       each iteration.
+     - serious
+     - Only the index is clamped. The offset is not, and segments 0 and 255
+       have ``c2 = 0``, so the current continues along a straight line.
+     - ``test=table_ends``
+   * - 20
+     - Suppressing the update on a zero pivot leaves the voltages unchanged,
+       so the next iteration builds the same Jacobian, meets the same pivot
+       and stops again, and the channel never moves.
+     - serious
+     - The pivot is replaced by 2^-20 with its sign, the update is applied,
+       subject to the 2^64 update check, and the non-convergence flag is set.
+     - ``test=singular``

@@ -1,0 +1,360 @@
+==============================
+Hasparren-WDF engine interface
+==============================
+
+The ``wdf_engine`` block takes channel samples on its ingress port, returns
+two probe voltages per sample on its egress port, and is configured and loaded
+through APB. This document gives what is seen at the ports and registers. The
+arithmetic is given in the document *Hasparren-WDF engine specification*.
+
+The top module has one parameter, ``LANES`` (L), between 3 and 8 and 6 by
+default. The engine has 64 channels, 8 root ports of which ports 0 to 3 may
+be nonlinear, 32 coefficient blocks, 32 adaptor sets, 256 table segments per
+port, 32 state slots per channel and at most 4 Newton iterations. Its program
+length T is 952 core cycles.
+
+Ports
+=====
+
+=====================  ===  =====  =========  =====  ==========================================
+Port                   Dir  Width  Clock      Edge   Function
+=====================  ===  =====  =========  =====  ==========================================
+``core_clk``           in   1                 south  core clock, 1.05 GHz
+``core_rst_n``         in   1                 south  core reset, active low
+``apb_clk``            in   1                 north  APB clock, 100 MHz, asynchronous to core_clk
+``apb_rst_n``          in   1                 north  APB reset, active low
+``in_valid``           in   1      core_clk   west   ingress beat offered
+``in_ready``           out  1      core_clk   west   ingress beat accepted if valid
+``in_data``            in   64     core_clk   west   ingress beat
+``in_frame``           in   1      core_clk   west   first beat of a frame
+``out_valid``          out  1      core_clk   east   egress beat offered
+``out_ready``          in   1      core_clk   east   egress beat taken if valid
+``out_data``           out  64     core_clk   east   egress beat
+``out_frame``          out  1      core_clk   east   first beat of a frame
+``apb_psel``           in   1      apb_clk    north  APB select
+``apb_penable``        in   1      apb_clk    north  APB access phase
+``apb_pwrite``         in   1      apb_clk    north  APB write
+``apb_paddr``          in   16     apb_clk    north  APB byte address
+``apb_pwdata``         in   32     apb_clk    north  APB write data
+``apb_prdata``         out  32     apb_clk    north  APB read data
+``apb_pready``         out  1      apb_clk    north  APB transfer ends
+``apb_pslverr``        out  1      apb_clk    north  APB transfer failed
+``scan_en``            in   1      both       north  scan shift enable
+``scan_mode``          in   1      both       north  scan mode
+``scan_in``            in   16     both       north  scan chain inputs
+``scan_out``           out  16     both       north  scan chain outputs
+=====================  ===  =====  =========  =====  ==========================================
+
+``in_ready``, ``out_valid``, ``out_data`` and ``out_frame`` come straight from
+flip-flops. In functional mode ``scan_en`` and ``scan_mode`` are 0.
+
+Port timing
+-----------
+
+==============  ================  ===========  ============
+Interface       Ports             Mode         Budget
+==============  ================  ===========  ============
+Ingress         ``in_*``          functional   430 ps each way
+Egress          ``out_*``         functional   380 ps each way
+APB             ``apb_p*``        functional   5 ns each way
+Scan and all    every port        shift        5 ns each way
+==============  ================  ===========  ============
+
+A budget is the input or output delay outside the block. It counts from the
+mean clock arrival at the block's registers, and the ready signals carry their
+interface's budget too. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
+every output drives 10 fF, in every mode.
+
+Ingress
+=======
+
+A beat transfers on a rising ``core_clk`` edge with ``in_valid`` and
+``in_ready`` both high. It carries one channel sample: ``in_data[31:0]`` is the
+excitation e0 and ``in_data[63:32]`` the excitation e1, both IEEE binary32.
+``in_frame`` is 1 on the first beat of a frame. The source sends the samples
+of the active channels of a frame in channel order. ``in_ready`` is low while
+the 128-entry ingress queue is full and while the core is in reset.
+
+Channel assignment
+------------------
+
+Each accepted beat gets its channel at once, from the ``ACTIVE`` bits of the
+channel table in that cycle and the channel of the previous kept beat:
+
+- A beat with ``in_frame = 1`` goes to the lowest active channel. If the
+  previous frame had not reached its highest active channel, ``ERROR.SHORT_FRAME``
+  is set, and the channels it missed get no sample in that frame.
+- A beat with ``in_frame = 0`` goes to the next active channel above the
+  previous beat's channel.
+- A beat that gets no channel is accepted and dropped, and
+  ``ERROR.LONG_FRAME`` is set. This happens to a beat beyond the highest
+  active channel, to every beat with ``in_frame = 0`` before the first frame
+  after a reset, and to every beat while no channel is active.
+
+The queue keeps with each sample its frame bit, its channel and a last bit,
+which is set when the channel was the highest active channel at ingress. For
+example, with channels 2, 5 and 9 active, a frame of three beats goes to 2, 5
+and 9, and a fourth beat with ``in_frame = 0`` is dropped with
+``LONG_FRAME``. A new frame after only two beats sets ``SHORT_FRAME``, and
+channel 9 gets no sample in the cut frame.
+
+Passes and egress order
+=======================
+
+A pass takes up to L samples from the head of the ingress queue, in order,
+and stops before a sample whose channel is already in the pass. A pass starts
+when all of these hold:
+
+1. ``CTRL.RUN`` is 1.
+2. The previous pass started at least T = 952 cycles earlier.
+3. The pass has L samples, or its last sample has the last bit, or the next
+   queued sample repeats one of its channels.
+4. The free egress entries, less the beats owed to passes in flight, cover the
+   samples of the pass.
+
+Sample j of a pass runs on lane j. The channel table entry of its channel is
+read when the pass starts, so ``ROOT_BLOCK``, ``ADAPTOR_SET``, ``NL_MASK``, the
+pairing bits and the probe selects are those in force then. A queued sample
+runs even if its channel has been deactivated since it was accepted.
+
+Egress
+------
+
+Every kept ingress sample gives one egress beat, and beats leave in the order
+of their samples. ``out_data[31:0]`` is probe 0 and ``out_data[63:32]`` probe 1,
+both IEEE binary32, and ``out_frame`` repeats the frame bit of the sample. A
+beat transfers on a rising ``core_clk`` edge with ``out_valid`` and
+``out_ready`` both high, and ``out_valid`` stays high with the same beat until
+it is taken. Lane j writes its beat into the 128-entry egress queue at step
+939 of its program, that is 939 + j cycles after lane 0 started the pass. The
+sample's non-convergence flag is ORed into the channel's ``NONCONV`` bit with
+its beat.
+
+With every pass full, the engine needs T/L cycles per sample, 158.7 at
+L = 6. A frame of 64 channels at 96 kHz needs 11 passes at L = 6, which take
+10,472 of its 10,937 core cycles.
+
+APB
+===
+
+The APB port follows the APB protocol with wait states and error responses.
+Addresses are byte addresses of 32-bit words, and every access is a whole
+word. The bridge passes one access at a time to the core domain, where all
+registers and memories live, so every access takes several ``apb_clk``
+cycles with ``apb_pready`` low. An access ends with ``apb_pslverr = 1``, and
+without effect, when its address is unaligned or unmapped, or when the APB
+half sees the core in reset. With ``apb_pslverr = 1`` the read data has no
+meaning. A write to a read-only register is ignored without error. Unused
+register bits read as 0 and ignore writes.
+
+Registers
+---------
+
+===============  =================  ======  ============  ============================================
+Address          Name               Access  Reset         Contents
+===============  =================  ======  ============  ============================================
+``0x0000``       ``ID``             RO      0x57440000+L  [31:16] 0x5744, [15:0] L
+``0x0004``       ``CTRL``           RW      0             [0] ``RUN``, passes start only while 1
+``0x0008``       ``STATUS``         RO      0             see below
+``0x000C``       ``ERROR``          W1C     0             [0] ``LONG_FRAME``, [1] ``SHORT_FRAME``
+``0x0010``       ``TOL``            RW      0             FP32 convergence tolerance
+``0x0014``       ``PROGRAM``        RO      952           T, the program length in core cycles
+``0x0020``       ``NONCONV0``       W1C     0             bit c: channel c did not converge, c < 32
+``0x0024``       ``NONCONV1``       W1C     0             bit c: channel 32 + c did not converge
+``0x0040 + 4p``  ``NL_GRID_p``      RW      0             [15:0] base b, [23:16] exponent k, both signed
+``0x0050 + 4p``  ``NL_COUPLE_p``    RW      0             FP32 Ebers-Moll coupling of port p
+``0x0100 + 4c``  ``CHAN_c``         RW      0             channel table entry of channel c, see below
+===============  =================  ======  ============  ============================================
+
+p runs from 0 to 3 and c from 0 to 63. Every other address below ``0x0200`` is
+unmapped. ``ERROR`` and ``NONCONV`` bits are sticky: an event sets them and a
+write of 1 clears them. A bit that an event sets in the same cycle as the
+write that clears it stays set.
+
+``STATUS`` shows the core's live state:
+
+=======  ====================================================================
+Bits     Contents
+=======  ====================================================================
+[0]      ``BUSY``, a pass is in flight, from its start until the last lane ends
+[15:8]   ingress queue occupancy, 0 to 128
+[23:16]  egress queue occupancy, 0 to 128, including the beat at the port
+=======  ====================================================================
+
+``CHAN_c``:
+
+=======  ===============  ==============================================================
+Bits     Field            Meaning
+=======  ===============  ==============================================================
+[0]      ``ACTIVE``       the channel takes ingress samples
+[5:1]    ``ROOT_BLOCK``   coefficient block of its root matrix, 0 to 31
+[10:6]   ``ADAPTOR_SET``  set of its 32 adaptor coefficients, 0 to 31
+[14:11]  ``NL_MASK``      bit p: root port p is nonlinear
+[15]     ``PAIR01``       ports 0 and 1 are one transistor
+[16]     ``PAIR23``       ports 2 and 3 are one transistor
+[22:17]  ``PROBE0``       probe 0 select
+[28:23]  ``PROBE1``       probe 1 select
+=======  ===============  ==============================================================
+
+A probe select s + 32 (32 to 63) gives the voltage across the element of slot
+s, and a select below 32 the voltage at root port ``select mod 8``. A coupling
+``NL_COUPLE_p`` applies to a channel only when it pairs p with its partner and
+both ports are in its ``NL_MASK``. ``TOL`` is compared by magnitude, so its
+sign is ignored. Table p, ``NL_GRID_p`` and ``NL_COUPLE_p`` serve root port p
+of every channel.
+
+Memory windows
+--------------
+
+===========  ===============================  ====================  ==========================================
+Window       Address                          Index                 Macro word
+===========  ===============================  ====================  ==========================================
+Coefficient  ``0x2000 + 4 (64 block + w)``    block < 32, w < 64    bank ``w mod 4``, row ``8 block + w div 8``,
+                                                                    word ``(w div 4) mod 2``
+Table        ``0x4000 + 4 (4 (256 p + n)      p < 4, n < 256,       bank p, row n, word f
+             + f)``                           f < 4
+State        ``0x8000 + 4 (32 c + s)``        c < 64, s < 32        bank ``s mod 4``, row ``4 c + s div 8``,
+                                                                    word ``(s div 4) mod 2``
+Warm start   ``0xA000 + 4 (8 c + n)``         c < 64, n < 8         row c, word n
+===========  ===============================  ====================  ==========================================
+
+Word n of a macro row is bits ``32 n + 31`` to ``32 n``. Addresses from
+``0x0200`` to ``0x1FFF`` and from ``0xA800`` up are unmapped. The words hold:
+
+- Coefficient word ``w = 8 r + j`` of a block is ``S[r][j]``, the
+  coefficient of incoming wave j in the wave b that the root sends back on
+  port r.
+- Table word f of row n in bank p is ``c0``, ``c1`` or ``c2`` of segment n of
+  port p for f = 0, 1, 2. Word 3 is the adaptor coefficient of slot
+  ``4 (n mod 8) + p`` of adaptor set ``n div 8``. So the coefficient of set q,
+  slot s, lies in bank ``s mod 4``, row ``8 q + s div 4``, word 3. Segments 0
+  and 255 of every table must have ``c2 = 0``.
+- State word s of channel c is the state of slot s. The engine rewrites all 32
+  states of a channel in every sample.
+- Warm-start words 0 to 3 of channel c are the voltages of root ports 0 to 3,
+  which the engine rewrites in every sample. Words 4 to 7 hold the structure
+  of the subtrees, which the engine writes back as it read them. Slot s has the nibble in
+  word ``4 + s div 8``, bits ``4 (s mod 8) + 3`` to ``4 (s mod 8)``. Its bit 3
+  selects a parallel adaptor and its bits 2 to 0 the element: 0 none,
+  1 capacitor, 2 inductor, 3 source e0, 4 source e1, 5 to 7 none.
+
+For example, the adaptor coefficient of set 2, slot 6 is at
+``0x4000 + 4 (4 (256 x 2 + 17) + 3) = 0x611C``, in row 17 of bank 2, whose
+words 0 to 2 hold segment 17 of port 2.
+
+Neither reset clears the memories. The host writes every word that a channel
+uses before it sets the channel's ``ACTIVE`` bit: all 64 words of its root
+block, its 32 adaptor coefficients, its 32 states, its warm-start row, and all
+256 segments of every table that it uses as a nonlinear port.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - An APB memory access and lane requests on one bank
+     - Lanes have priority. The APB access takes a cycle in which no lane
+       requests the bank, and a write, which rewrites the whole macro row with
+       the new word merged, takes a second such cycle. It waits at most one
+       pass. If a lane writes the same row between the two, the access starts
+       over, so the lane's words are kept.
+   * - The host rewrites words of a coefficient block, a table or an adaptor
+       set that a pass is using
+     - Per word, a lane reads either the old or the new word, and the order
+       is free. One sample may use old words in some reads and new words in
+       others. For a clean change the host writes a free block or set and
+       then changes the channel's ``ROOT_BLOCK`` or ``ADAPTOR_SET``, which
+       takes effect at the next pass start.
+   * - The host writes a state or warm-start word of a channel that is in a
+       pass
+     - The lane writes the whole row back from what it read earlier in the
+       pass, so the host's word may be lost. The host writes these rows only
+       while the channel has no sample queued or in a pass, or while
+       ``RUN = 0`` and ``BUSY = 0``. A read returns the old or the new word.
+   * - The host changes the channel table while samples are queued
+     - A queued sample keeps the channel that it got at ingress. Its entry is
+       read at the start of its pass. Beats accepted after the write are
+       assigned with the new ``ACTIVE`` bits.
+   * - A frame that is short or long
+     - The missing channels get no sample and ``SHORT_FRAME`` is set at the
+       next frame's first beat. Surplus beats are dropped and set
+       ``LONG_FRAME``. Later frames are assigned correctly.
+   * - ``out_ready`` held low
+     - Passes stop for lack of egress credit, the ingress queue fills and
+       ``in_ready`` falls. No beat is lost or reordered, and traffic resumes
+       when ``out_ready`` rises.
+   * - ``TOL``, ``NL_GRID_p`` or ``NL_COUPLE_p`` written during a pass
+     - The lanes read these registers live, so the change takes effect at
+       some step of that pass, and the order is free. For a clean change the
+       host clears ``RUN`` and waits for ``BUSY = 0``.
+   * - ``RUN`` cleared during a pass
+     - The pass completes and no new pass starts.
+   * - A sticky flag cleared in the cycle in which an event sets it
+     - The flag stays set.
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain. Each reaches the other
+domain only through a two-flop synchronizer there, on assertion and on
+release. Each reset must be held low for at least 100 ns, which is 10
+``apb_clk`` cycles and 105 ``core_clk`` cycles. That covers the up to three
+``apb_clk`` cycles in which the APB half learns of a core reset, one more to
+end a pending transfer, and the overlap in which both halves clear their
+handshake when both resets are asserted together. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - ``in_ready`` and ``out_valid`` fall at once, before the next clock
+       edge. The whole core domain returns to reset: every register, the
+       channel table, the error and non-convergence flags, both queues with
+       their samples and beats, and the passes in flight. The memories keep
+       their contents, but a channel that was in a pass may have some of its
+       state rows and its warm-start voltages written and others not, and a
+       row being written in the cycle of assertion is undefined. The APB half
+       ends a transfer in progress and every later one with ``apb_pslverr``
+       while it sees the core in reset. A write that ended that way may or may
+       not have reached a memory.
+   * - ``apb_rst_n`` alone
+     - ``apb_pready`` falls at once and the APB half returns to reset. The
+       core half drops an access that it has not yet performed. An access
+       already performed stays done, and a memory write is performed whole or
+       not at all. Passes, queues and registers go on undisturbed.
+   * - Both
+     - Both halves return to reset and clear their handshake toggles, in
+       addition to all of the above.
+
+After ``core_rst_n`` rises, the core leaves reset on the second or third
+``core_clk`` edge, as the synchronizer resolves, and ``in_ready`` rises on the
+next one. A beat offered in the first cycle
+after the release waits for ``in_ready``. Because the channel table is then
+empty, it is accepted and dropped with ``LONG_FRAME`` until the host activates
+channels. An APB access whose setup phase starts at least four ``apb_clk``
+cycles after ``core_rst_n`` rises completes normally. An earlier one ends
+either normally or with ``apb_pslverr`` and no effect.
+
+After ``apb_rst_n`` rises, the APB half leaves reset on the second or third
+``apb_clk`` edge. An access that starts in the first cycle after the release
+is held with ``apb_pready`` low until then and completes normally.
+
+Scan
+====
+
+In shift mode both clocks run at 10 ns in the same phase, with ``scan_en``
+and ``scan_mode`` at 1. The 16 chains run from ``scan_in[i]`` to
+``scan_out[i]`` and differ in length by at most one flop. The ``apb_clk``
+flops head one chain and are followed by a lockup latch. ``scan_en`` is the
+test enable of every clock gate, and in ``scan_mode`` the reset
+synchronizers pass ``core_rst_n`` and ``apb_rst_n`` straight through. The
+chains are stitched in the layout, so in the RTL ``scan_out`` is tied low.

@@ -1,0 +1,848 @@
+==================================
+Hasparren-WDF engine specification
+==================================
+
+The engine
+==========
+
+The ``wdf_engine`` block solves 64 wave digital filter circuits in IEEE
+binary32, one circuit per channel. For every channel sample it takes two
+excitations from the ingress port and returns two probe voltages on the egress
+port. Every sample runs the same fixed program of T = 952 cycles on one of L
+fused multiply-add lanes, so the timing of the engine never depends on the
+data. L is a build parameter between 3 and 8 and is planned at 6. The ports,
+registers and memory windows are specified in the document *Hasparren-WDF
+engine interface*.
+
+What a channel computes
+-----------------------
+
+A channel's circuit is built around an R-type root adaptor with eight ports.
+The root scatters with a full 8 x 8 matrix, ``b = S a``, where ``a`` holds the
+eight waves that arrive at the root and ``b`` the eight that it sends back.
+Ports 4 to 7 are always linear. Ports 0 to 3 are linear or nonlinear, as the
+channel's ``NL_MASK`` says. A nonlinear port is a diode junction, or one
+junction of a transistor. The two junctions of a transistor use ports 0 and 1
+or ports 2 and 3, and the channel's ``PAIR01`` or ``PAIR23`` bit couples them
+by the Ebers-Moll terms. Behind each linear root port hangs a subtree, a chain
+of up to four three-port series or parallel adaptors with one element each.
+
+Waves are voltage waves, so a port's voltage is ``v = (a + b)/2``. At a
+nonlinear port we write ``i`` for the current into the device multiplied by
+the port resistance, which gives ``a = v - i`` and ``b = v + i``. The four
+nonlinear tables and their grid and coupling registers belong to the root
+ports, not to the channels: table p describes the device on root port p of
+every channel that makes port p nonlinear.
+
+A sample goes through six steps:
+
+1. The up-sweep reflects the element waves of every subtree up to its root
+   port, deepest adaptor first.
+2. The linear prediction ``c[r] = sum of S[r][c] a[c]`` over the linear ports
+   c gives the part of ``b`` at each nonlinear port r that does not depend on
+   the devices.
+3. Newton iterations solve for the nonlinear port voltages, at most four,
+   starting from the voltages of the channel's previous sample.
+4. The reflection computes ``b = S a`` over all eight ports, with the final
+   waves of the nonlinear ports.
+5. The down-sweep takes each ``b[p]`` down its subtree and stores the new
+   element states.
+6. Two probes each give the voltage at a root port or across a slot's
+   element.
+
+For example, a diode clipper can use root port 0 for the diode
+(``NL_MASK = 0001``), root port 4 for the input source with its series
+resistor, and root port 5 for the capacitor. Ports 1 to 3, 6 and 7 are then
+left as matched resistors with all their slots empty.
+
+The Newton equation
+-------------------
+
+At the nonlinear ports the root gives ``b = S a + c``, with ``S`` restricted
+to the nonlinear ports. With ``a = v - i`` and ``b = v + i`` this becomes
+``F(v) = 2 i - c + M a = 0``, where ``M = I - S``. The port currents are
+``i[p] = f[p](v[p]) + k[p] f[p^1](v[p^1])``, where ``f[p]`` comes from table p,
+``p^1`` is the other port of p's pair and ``k[p]`` is the coupling
+``NL_COUPLE_p`` (zero unless the channel pairs the two ports and both are
+nonlinear). With ``g[p] = f[p]'(v[p])`` the Jacobian is
+``J[r][c] = M[r][c] + g[c] N[r][c]``, where ``N = (I + S) K`` and ``K`` has
+ones on its diagonal and ``k[q]`` at row q, column ``q^1``. ``M`` and ``N``
+depend only on the channel's matrix and couplings, so the lane builds them
+once per sample and each Jacobian entry then costs one FMA. Every iteration
+solves ``J dv = F`` and sets ``v = v - dv``.
+
+Execution model
+===============
+
+Passes and lanes
+----------------
+
+A pass takes up to L channel samples from the head of the ingress queue and
+gives sample j to lane j. Every lane runs the same program, lane j delayed by
+exactly j cycles, so lane j executes step t in cycle ``start + t + j``. The
+control word of each step comes from a program ROM, is registered for lane 0,
+and travels from lane to lane through one register per lane. The lanes
+therefore sit in a row from west to east, and no control net spans the die.
+Because the lanes are one cycle apart, two lanes never execute the same step
+in the same cycle, which keeps the shared single-port banks free of conflicts
+(see `Memories`_).
+
+A pass starts when ``CTRL.RUN`` is set, the previous pass started at least T
+cycles earlier, the pass is complete and the egress queue has room for all its
+beats. The exact start rule is given in the interface document, section
+*Passes and egress order*. A lane without a sample keeps its datapath still
+for the whole pass, with its register groups gated and its operands held. A
+channel that has converged is masked the same way for its remaining Newton
+ops. Only the lane's control-word register keeps running in both cases,
+because the lanes behind it depend on it.
+
+Program length
+--------------
+
+The last memory request of the program is the egress write at step 939. The
+program leaves nine more steps, so that the last write of lane 7 has landed
+before lane 0 of the next pass makes its first request, which gives 948.
+This is rounded up to a multiple of 8, so T = 952. All figures of this section
+and of `The program`_ come from ``python3 model/wdf_program.py``, which prints
+the step listing and ends with ``T 952 ops 848 egress step 939``.
+
+The requirements ask for about 1,024/L cycles per channel sample. At a frame
+rate of 96 kHz the last pass of a frame may start before the next frame
+arrives, so 64 channels cost ``ceil(64/L)`` passes, whether or not they are
+full. The program therefore has to satisfy
+``T <= 1024 * 64 / (L * ceil(64/L))``, rounded down to a multiple of 8:
+
+===  ==========  ==========  ==============
+L    ceil(64/L)  Bound on T  T = 952 fits
+===  ==========  ==========  ==============
+3    22          992         yes
+4    16          1,024       yes
+5    13          1,008       yes
+6    11          992         yes
+7    10          936         no
+8    8           1,024       yes
+===  ==========  ==========  ==============
+
+At L = 6 a full pass costs 952/6 = 158.7 cycles per sample against the 170.7
+of the requirement. A 96 kHz frame lasts 10,937 core cycles at 1.05 GHz, and
+its 11 passes take 10,472, so 465 cycles remain. L = 7 is excluded unless the
+program is shortened to 936.
+
+The program
+===========
+
+Scheduling
+----------
+
+The model builds the program as an op list in program order, with the memory
+requests beside the ops, and then schedules it issue by issue. A lane issues
+one op per step. The dependences come from program order over the register
+file words, the memory capture registers and the flags. A read waits for the
+latest earlier write of its location, a write waits until the earlier reads
+of its location have issued, and two writes of one location land in program
+order. Entries of ``J`` and ``F`` that may alias after a row exchange count as
+the same location. The latencies are:
+
+=============================  ========  ===================================
+Producer                       Latency   Meaning
+=============================  ========  ===================================
+FMA                            5         issued at t, read by an op at t + 5
+Memory read                    4         requested at t, used at t + 4
+Comparator flag                1         pivot search, permutation, flags
+=============================  ========  ===================================
+
+A memory read is registered in the lane at the end of step t, samples the
+macro at the end of t + 1, reaches the bank output register at the end of
+t + 2 and the lane's capture register at the end of t + 3.
+
+The list scheduler gives each op the length of its longest path to the end of
+the program as its priority. In every step it places the ready op of highest
+priority, the earlier op in program order winning a tie, subject to the
+memory rules of `Memories`_. An evaluation is placed as one unit: its ALIGN
+takes step s and its three FMAs take steps s + 4, s + 5 and s + 9, which must
+all be free. Of the 952 steps, 848 issue an op and 104 issue none.
+
+Phases in the schedule
+----------------------
+
+The phases overlap, because the scheduler fills the gaps of each dependency
+chain with ops from other phases. The steps below are the first and last ops
+of each phase in the listing.
+
+==================================================  ===================  ========
+Phase                                               Ops                  Steps
+==================================================  ===================  ========
+Warm-start and state reads, up-sweep                UP1, UP2             0-110
+Newton constants ``M`` and ``N``                    MSET, NSET1, NSET2   37-184
+Port voltages from the warm-start row               VCP                  97-173
+Linear prediction ``c``                             PRD                  86-218
+Newton iteration 0                                  ALIGN to ITER        102-288
+Newton iteration 1                                  ALIGN to ITER        290-443
+Newton iteration 2                                  ALIGN to ITER        445-598
+Newton iteration 3                                  ALIGN to ITER        600-754
+Reflection of the linear ports                      RHI                  259-588
+Incident waves of the nonlinear ports               AN, warm write       751-758
+Reflection ``b = S a``                              RLO                  760-834
+Down-sweep and state writes                         DN1, DN2, DN3        781-934
+Probes and egress beat                              PR1, PR2             928-939
+Drain to T                                          none                 940-951
+==================================================  ===================  ========
+
+Iterations 1 and 2 take 155 steps from one ITER to the next, and iteration 3
+takes 156. The chain runs from the evaluation of port 0 to the first
+reciprocal (39 steps), through the three later pivot steps (33, 32 and 31
+steps), to ITER (18 steps, 19 in iteration 3), and two steps later the next
+evaluation starts. Pivot step k takes six FMA latencies plus one step for each
+of its 4 - k searched rows. The reciprocal of step k - 1 feeds MUL, which
+feeds UPD of column k, which feeds the search of rows k to 3, and NR1 to NR4
+follow. Iteration 0 is longer because it shares its slots with the constants and
+the prediction. This part of the listing shows the evaluation of port 0 at its
+fixed offsets, and pivot step 1 of iteration 2 filled with off-path ops::
+
+     445 ALIGN port=0
+     449 EVT port=0
+     450 EVG port=0
+     454 EVI port=0
+     ...
+     484 NR4 step=0
+     485 AJ port=0
+     486 RS0 row=0
+     489 MUL step=0 row=1
+     494 UPD step=0 row=1 column=1
+     499 SRCH step=1 row=1
+     500 SRCH step=1 row=2
+     501 SRCH step=1 row=3
+     502 NR1 step=1
+     507 NR2 step=1
+     512 NR3 step=1
+     517 NR4 step=1
+
+Program ROM
+-----------
+
+The plan generated the phases from nested loop counters. We replaced them with
+a program ROM, ``rtl/wdf_program_rom.sv``, which ``model/gen_program_rom.py``
+generates from the model's schedule together with the package that holds its
+field layout and op codes. The issue-by-issue schedule packs the evaluations,
+the pivot steps and the ops that fill their gaps irregularly, and that packing
+is what brings T to 952 within the bound of 992. Loop counters would need a
+special case for nearly every step to reproduce it. One ROM serves all lanes,
+because the control word travels down the lane row, so its cost does not grow
+with L. And the RTL executes the model's order by construction, which keeps
+every rounding point of the RTL equal to the model's. The ROM is a constant
+case table of 952 words, of which 866 are not zero.
+
+The control word has 37 bits, least significant field first:
+
+=================  ======  ======================================================
+Field              Bits    Meaning
+=================  ======  ======================================================
+``op``             6       op kind, zero for no op
+``index``          5       slot, port, row, probe or iteration of the op
+``column``         3       column of the op
+``step``           2       pivot step of the op
+``coef_read``      1       coefficient read
+``coef_bank``      2       coefficient bank
+``coef_row``       3       row of the root block
+``state_read``     1       state read
+``state_write``    1       state write
+``state_bank``     2       state bank
+``state_level``    2       subtree level, the row within the channel
+``table_read``     1       adaptor-coefficient read
+``table_slot``     5       slot of the adaptor coefficient
+``warm_read``      1       warm-start read
+``warm_write``     1       warm-start write
+``egress_write``   1       egress beat
+=================  ======  ======================================================
+
+Arithmetic
+==========
+
+FP32 rules
+----------
+
+Every op is one fused multiply-add ``fma(x, y, z) = x y + z`` with a single
+rounding to nearest even. The lane reads subnormal operands as zeros of their
+sign and flushes a subnormal result to a zero of its sign. Tininess is judged
+after rounding, so a result that rounds up to 2^-126 stays normal. A result
+beyond the largest finite value becomes infinity. Any NaN operand, ``inf x 0``
+and ``inf - inf`` give the canonical NaN ``0x7FC00000``. An exact zero sum of
+nonzero terms is +0. A zero product plus a zero addend is -0 only when both
+are negative, and a zero product plus a nonzero addend returns the addend.
+Negation flips the sign bit and does not round.
+
+Reciprocals
+-----------
+
+A pivot ``d`` with exponent field ``e`` and fraction bits ``m8 = d[22:15]``
+gets the seed
+
+``R(m8) = floor(2^18 / (512 + 2 m8 + 1) + 1/2)``
+
+which lies in 256 to 511 and approximates 512 over the midpoint of the
+significand interval. The seed ``y0`` keeps the sign of ``d``, has the
+exponent field ``253 - e`` and the fraction ``R(m8) mod 256`` in bits 22:15,
+with bits 14:0 zero. Its relative error is at most 0.29% over all 256
+intervals. A pivot with ``e >= 253`` gets a zero seed. Two Newton-Raphson
+refinements follow, each of two FMAs:
+
+``e1 = fma(-d, y0, 1)``, ``y1 = fma(y0, e1, y0)``,
+``e2 = fma(-d, y1, 1)``, ``y = fma(y1, e2, y1)``.
+
+Each refinement squares the relative error, so after the second the error is
+set by the rounding of the FMAs.
+
+Ops
+---
+
+The table gives every op as the model computes it, in operand order. The
+notation is:
+
+- ``S[r][c]`` is the channel's root matrix and ``Sn[r][c]`` the same entry
+  when r and c are both nonlinear ports of the channel, +0 otherwise.
+- ``k[p]`` is the coupling of port p, ``d[r][c]`` is 1 on the diagonal and +0
+  elsewhere, and ``p^1`` is the other port of p's pair.
+- ``P(r)`` is the register row of logical row r (see `Pivoting`_).
+- For slot s, ``e[s]`` is its element wave, ``gamma[s]`` its adaptor
+  coefficient, ``u[s]`` its up wave (``U[s]`` for a parallel adaptor,
+  ``-U[s]`` for a series one), ``w[s] = u[s+8]`` its child's up wave (+0 for
+  s >= 24) and ``in[s]`` the wave arriving from its parent.
+- ``a[c]`` is the wave that root port c sends into the root: ``u[c]`` for a
+  linear port and, after AN, ``FY[c]`` for a nonlinear one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Op
+     - Instances
+     - Result
+   * - UP1
+     - slot s
+     - series ``U[s] = fma(e[s], 1, w[s])``, parallel ``U[s] = fma(e[s], 1, -w[s])``
+   * - UP2
+     - slot s
+     - parallel ``U[s] = fma(gamma[s], U[s], w[s])``, series no write
+   * - VCP
+     - port p
+     - ``V[p] = fma(warm word p, 1, -0)``
+   * - MSET
+     - r, c < 4
+     - ``M[r][c] = fma(Sn[r][c], -1, d[r][c])``
+   * - NSET1
+     - r, c < 4
+     - ``N[r][c] = fma(Sn[r][c^1], k[c^1], Sn[r][c])``
+   * - NSET2
+     - r = c or r = c^1
+     - ``N[r][c] = fma(1, 1, N[r][c])`` for r = c, ``fma(k[r], 1, N[r][c])`` for r = c^1
+   * - PRD
+     - r < 4, c = 0 to 7 in order
+     - ``C[r] = fma(S[r][c], a[c], C[r])`` with ``a[c] = +0`` for a nonlinear c and addend +0 at c = 0
+   * - ALIGN
+     - port p
+     - segment n and offset ``x[p]`` from ``V[p]``, read of row n of table p (see `Nonlinear ports`_)
+   * - EVT
+     - port p
+     - ``A[p] = fma(x[p], c2, c1)``
+   * - EVG
+     - port p
+     - ``G[p] = fma(2 x[p], c2, c1)``, +0 for a linear port
+   * - EVI
+     - port p
+     - ``FY[p] = fma(x[p], A[p], c0)``, +0 for a linear port
+   * - JB
+     - r, c < 4
+     - ``J[r][c] = fma(G[c], N[r][c], M[r][c])``
+   * - CUR
+     - port p
+     - ``I[p] = fma(k[p], FY[p^1], FY[p])``
+   * - AJ
+     - port p
+     - ``A[p] = fma(I[p], -1, V[p])``
+   * - RS0
+     - row r
+     - ``F[r] = fma(I[r], 2, -C[r])``, +0 for a linear row
+   * - RSM
+     - r, c = 0 to 3 in order
+     - ``F[r] = fma(M[r][c], A[c], F[r])``, +0 for a linear row
+   * - SRCH
+     - step k, r = k to 3
+     - pivot search (see `Pivoting`_)
+   * - NR1
+     - step k
+     - ``E = fma(-d, y0, 1)``
+   * - NR2
+     - step k
+     - ``Y[k] = fma(y0, E, y0)``
+   * - NR3
+     - step k
+     - ``E = fma(-d, Y[k], 1)``
+   * - NR4
+     - step k
+     - ``Y[k] = fma(Y[k], E, Y[k])``, and the row exchange
+   * - MUL
+     - k < 3, r != k
+     - ``J[P(r)][k] = fma(J[P(r)][k], Y[k], +0)``
+   * - UPD
+     - k < 3, r != k, c > k
+     - ``J[P(r)][c] = fma(-J[P(r)][k], J[P(k)][c], J[P(r)][c])``
+   * - UPF
+     - k < 3, r != k
+     - ``F[P(r)] = fma(-J[P(r)][k], F[P(k)], F[P(r)])``
+   * - DVW
+     - r < 3
+     - ``A[r] = fma(F[P(r)], Y[r], +0)``
+   * - DVR
+     - r < 3
+     - ``G[r] = fma(J[P(r)][3], Y[r], +0)``
+   * - DV
+     - row 3
+     - ``A[3] = fma(F[P(3)], Y[3], +0)``
+   * - DVB
+     - r < 3
+     - ``A[r] = fma(-G[r], A[3], A[r])``
+   * - VUP
+     - port p
+     - ``V[p] = fma(A[p], -1, V[p])`` unless suppressed, and the iteration flags
+   * - ITER
+     - iteration
+     - convergence decision (see `Convergence`_)
+   * - RHI
+     - r < 8, c = 4 to 7 in order
+     - ``RH[r] = fma(S[r][c], u[c], RH[r])`` with addend +0 at c = 4
+   * - AN
+     - port p
+     - ``FY[p] = fma(I[p], -1, V[p])``
+   * - RLO
+     - r < 8, c = 0 to 3 in order
+     - ``B[r] = fma(S[r][c], a[c], RH[r])`` at c = 0, ``fma(S[r][c], a[c], B[r])`` after
+   * - DN1
+     - slot s
+     - parallel ``S1 = fma(in[s], 1, U[s])``, series ``S1 = fma(U[s], 1, in[s])``
+   * - DN2
+     - slot s
+     - parallel ``n[s] = fma(e[s], -1, S1)``, series ``n[s] = fma(-gamma[s], S1, e[s])``, stored in ``NS`` and as the slot's new state
+   * - DN3
+     - slot s < 24
+     - parallel ``in[s+8] = fma(w[s], -1, S1)``, series ``in[s+8] = fma(NS, -1, -in[s])``
+   * - PR1
+     - probe q
+     - ``PH[q] = fma(beta, 1/2, -0)``
+   * - PR2
+     - probe q
+     - probe q ``= fma(alpha, 1/2, PH[q])``
+
+``2 x[p]`` in EVG is formed by adding one to the exponent field of ``x[p]``,
+and a zero stays zero. ``c0``, ``c1`` and ``c2`` are the fields of the table
+row that the port's ALIGN read. The probe operands ``alpha`` and ``beta`` are
+given in `Probes`_.
+
+Newton special cases
+====================
+
+Pivoting
+--------
+
+The lane never moves rows in the register file. It keeps a permutation of the
+four logical rows, which starts as the identity in every iteration. SRCH of
+step k visits logical rows k to 3 in order and keeps the row whose entry
+``J[P(r)][k]`` has the largest magnitude, comparing the flushed bit patterns
+without sign as unsigned integers. A subnormal therefore counts as zero, a NaN
+ranks above infinity, and on a tie the earlier row stays. NR4 exchanges the
+chosen row with row k in the permutation. MUL, UPD and UPF address rows
+through the permutation after that exchange, SRCH through the one before it.
+Step 3 searches only row 3 and exchanges nothing.
+
+This is Gauss-Jordan elimination of columns 0 to 2 with partial pivoting.
+MUL scales column k of every other row by the reciprocal of the pivot, so it
+holds the multipliers, and UPD and UPF subtract the multiple of the unscaled
+pivot row from every other row, above and below, in the columns right of k.
+After step 2 each row r < 3 reads ``J[r][r] dv[r] + J[r][3] dv[3] = F[r]``
+and row 3 reads ``J[3][3] dv[3] = F[3]``. The back substitution of the last
+column then gives ``dv[3] = F[3] y[3]`` (DV) and
+``dv[r] = F[r] y[r] - (J[r][3] y[r]) dv[3]`` (DVW, DVR and DVB), where
+``y[r]`` is the reciprocal of pivot r.
+
+Zero and flushed pivots
+-----------------------
+
+A chosen pivot whose exponent field is below 67, so that ``|d| < 2^-60``,
+includes every zero and flushed value. The lane replaces such a pivot by
+2^-20 with the pivot's sign (``0x35800000``, or ``0xB5800000`` for a negative
+pivot and for -0), applies the update as usual and sets the sample's
+non-convergence flag. A NaN pivot stays NaN and makes the update NaN, which
+the update check catches. The threshold keeps the reciprocal, at most 2^60,
+and the products that use it far from overflow.
+
+Update check
+------------
+
+VUP applies ``v = v - dv`` only when ``dv`` is finite and ``|dv| < 2^64``,
+that is with an exponent field below 191. Otherwise the port keeps its
+voltage, the iteration cannot converge, and the sample's non-convergence flag
+is set. A NaN voltage in the warm-start row shows this case. ALIGN evaluates
+a NaN voltage as 0 V, but ``F`` and ``dv`` become NaN, so every update is
+suppressed, the flag is set in every sample, and the NaN stays in the
+warm-start row until the host rewrites it.
+
+Convergence
+-----------
+
+An iteration converges when no update was suppressed and ``|dv| <= |TOL|`` on
+every nonlinear port. The comparison uses magnitudes with subnormals as zero,
+so the sign of ``TOL`` is ignored, and a NaN ``dv`` never passes. The update of
+the converging iteration is still applied. ITER then masks every Newton op
+(ALIGN to ITER in the op table) for the rest of the program, so the register
+file keeps its converged values while the lane's datapath is gated. With the
+reset value ``TOL = 0`` a channel converges only when all its updates are
+zero.
+
+The sample's non-convergence flag is set by a replaced pivot, by a suppressed
+update, or when the fourth iteration has not converged. With the egress beat
+it is ORed into the channel's sticky bit in ``NONCONV0`` or ``NONCONV1``.
+
+After the last executed iteration, AN forms the incident waves of the
+nonlinear ports as ``a[p] = v[p] - i[p]``, from the updated voltages and the
+currents of the last evaluation. The warm-start write then stores the four
+voltages for the channel's next sample.
+
+Nonlinear ports
+===============
+
+Segments
+--------
+
+Table p covers a voltage range in 256 segments of width ``2^k``. ``NL_GRID_p``
+holds the signed base ``b`` and the signed exponent ``k``, and segment n spans
+``(b + n) 2^k`` to ``(b + n + 1) 2^k``. Each row of table bank p holds
+``c0``, ``c1`` and ``c2`` of one segment, and the device current is
+``f(x) = c0 + c1 x + c2 x^2`` with ``x`` the offset from the segment's start,
+so ``g(x) = c1 + 2 c2 x``. The lane computes them as ``t = c1 + x c2``,
+``g = c1 + (2x) c2`` and ``i = c0 + x t``.
+
+ALIGN computes the segment and the offset from the port voltage ``v``:
+
+1. ``q = floor(v 2^-k)``, saturated to ``+/-2^22``.
+2. ``n = q - b``, clamped to 0 to 255.
+3. ``x = v' - (b + n) 2^k``, rounded once to FP32, where ``v'`` is ``v``
+   saturated to ``+/-2^22 2^k``. A zero offset is +0.
+
+A NaN voltage counts as 0 and an infinite one saturates. Only the index is
+clamped. Outside the table the offset goes on growing, so the end segment's
+polynomial continues beyond the table. Segments 0 and 255 must have
+``c2 = 0``, which makes the current continue along a straight line with a
+constant conductance.
+
+For example, with ``b = -64`` and ``k = -8`` the table covers -0.25 V to
+0.75 V in steps of 3.9 mV. A voltage of 0.6 V gives ``q = 153``, segment 217
+and an offset of about 2.34 mV. A voltage of 1.0 V gives ``q = 256`` and
+segment 255, and its offset of 0.2539 V extends the last segment's line far
+beyond its width.
+
+Evaluation timing
+-----------------
+
+ALIGN at step s reads ``V[p]`` and requests row n of table bank p. The row
+reaches the lane for step s + 4, where EVT issues, and EVG follows at s + 5.
+EVI issues at s + 9, when ``t`` from EVT is ready, and its current is ready at
+s + 14. The evaluation therefore returns exactly within the 14-cycle bound of
+the requirements, table read included. The scheduler reserves all four steps
+when it places the ALIGN.
+
+Subtrees
+========
+
+Slot s belongs to root port ``s mod 8`` at level ``s div 8``. The adaptor at
+level 0 connects to its root port through its parent port. Its child port
+carries the adaptor of the next level of the same root port, so every root
+port has a chain of up to four adaptors, within the plan's limit of six
+levels. Each adaptor has one element on its third port. The up-sweep runs
+level 3 first and the down-sweep level 0 first, in the position order 0, 4,
+1, 5, 2, 6, 3, 7 that alternates the banks.
+
+The structure of slot s is a nibble in the upper half of the channel's
+warm-start row. Bit 3 selects a parallel adaptor (1) or a series one (0), and
+bits 2 to 0 give the element:
+
+====  ===========================  ======================
+Kind  Element                      Element wave ``e[s]``
+====  ===========================  ======================
+0     none (matched resistor)      +0
+1     capacitor                    state
+2     inductor                     -state
+3     resistive source e0          excitation e0
+4     resistive source e1          excitation e1
+5-7   none                         +0
+====  ===========================  ======================
+
+The state of a slot is the wave that last arrived at its element. DN2 writes
+it for every slot, whatever its kind.
+
+The adaptor coefficient ``gamma[s]`` belongs to the element port. With the
+parent port adapted, a series adaptor has ``gamma = R_e / (R_e + R_c)`` and a
+parallel one ``gamma = G_e / (G_e + G_c)``, where ``e`` is the element port and
+``c`` the child port. The parent port's wave up is then ``-(a_e + a_c)`` for a
+series adaptor and ``a_c + gamma (a_e - a_c)`` for a parallel one, which is
+what UP1 and UP2 compute. A leaf uses ``gamma = 1``, which makes its child
+port a short circuit (series) or an open circuit (parallel), and the slots
+below it stay empty. The slots of a nonlinear root port are not used, because
+the root takes that port's wave from the device.
+
+For example, an RC low-pass on root port 4 uses slot 4 as a series adaptor
+with the source e0 (nibble ``0x3`` in bits 19:16 of warm word 4) and slot 12
+as a parallel adaptor with the capacitor (nibble ``0x9`` in bits 19:16 of
+warm word 5), with ``gamma[12] = 1``. Slots 20 and 28 stay empty.
+
+Probes
+======
+
+Each ``PROBE`` field of a channel selects a voltage. A value s + 32 (32 to 63)
+gives the voltage across slot s's element, with ``alpha = e[s]`` and
+``beta = n[s]``. A value below 32 gives the voltage at root port
+``select mod 8``, with ``alpha = a[p]`` and ``beta = B[p]``. Either way the
+probe is ``(alpha + beta)/2`` as PR1 and PR2 compute it.
+
+Register file
+=============
+
+Each lane has a register file of 121 words of 32 bits in flip-flops. Every
+region is aligned to its size, so a word's address is the region's base
+concatenated with the index.
+
+========  ====  =====  ========================================================
+Region    Base  Words  Contents
+========  ====  =====  ========================================================
+``U``     0     32     up waves of the 32 slots
+``M``     32    16     ``I - S`` at the nonlinear ports
+``N``     48    16     ``(I + S) K``
+``J``     64    16     Jacobian, then the elimination
+``RH``    80    8      reflection of the linear ports 4 to 7
+``V``     88    4      port voltages
+``F``     92    4      residual
+``FY``    96    4      evaluated currents, then the incident waves ``a``
+``I``     100   4      coupled currents
+``G``     104   4      conductances, then ``J[r][3] y[r]``
+``A``     108   4      ``t``, then ``a = v - i``, then ``dv``
+``C``     112   4      linear prediction
+``Y``     116   4      pivot reciprocals
+``E``     120   1      refinement error
+========  ====  =====  ========================================================
+
+After the Newton iterations the reflection and the down-sweep reuse dead
+regions. ``B`` (8 words) lies on ``M`` from 32, ``AP`` (16 words, the incoming
+waves of two alternating levels) from 40, ``S1`` (8 words) on ``J`` from 64,
+``NS`` (8 words) from 72, and the two probe halves ``PH`` on ``I`` from 100.
+
+The liveness count sets the size. During the Newton iterations every region
+above is live at once. The down-sweep needs all 32 up waves again, the
+Jacobian needs ``M`` and ``N`` in every iteration, and ``RH`` is filled into
+the Newton phase and read by RLO afterwards. This gives 32 + 16 + 16 + 16 + 8
++ 8 x 4 + 1 = 121 words, above the plan's estimate of about 76 mainly because
+of ``M``, ``N`` and ``RH``, which take 40 words. Keeping ``M`` and ``N`` makes
+each Jacobian entry a single FMA, and filling the linear part of the
+reflection into the Newton phase takes its 32 FMAs off the tail of the
+program.
+
+Memories
+========
+
+All macros are the kit's SRAM abstracts, each behind a wrapper module.
+
+=====================  =====  ====================  ===========================================================
+Macro                  Count  Role                  Contents
+=====================  =====  ====================  ===========================================================
+fakeram_256x64         4      coefficient banks     32 root matrices of 8 x 8, word w of a block in bank w mod 4
+fakeram_256x128        4      table banks           bank p: 256 segments of port p, and 256 adaptor coefficients
+fakeram_256x64         4      state banks           32 states per channel, word w in bank w mod 4
+fakeram7_64x256        1      warm start            per channel, four port voltages and 32 structure nibbles
+fakeregfile_128x64     2      sample queues         ingress excitations and egress probes, 128 entries each
+=====================  =====  ====================  ===========================================================
+
+The exact addresses of every word are given in the interface document,
+section *Memory windows*. The capacity is 32 root matrices and 32 adaptor sets
+of 32 coefficients, which channels may share, and 64 channels, each with its
+own 32 states, four voltages and structure.
+
+Bank rotation
+-------------
+
+A lane uses a bank group in three ways, and the schedule obeys one rule for
+each:
+
+1. Coefficient reads, state reads and writes, and adaptor-coefficient reads of
+   the table banks happen only at even steps t, on bank ``(t/2) mod 4``.
+2. A table read for an evaluation lies at least 8 steps, modulo T, from every
+   adaptor-coefficient read, and two evaluations of the same port lie at least
+   8 steps apart.
+3. The warm-start read (step 0) and write (step 758) lie at least 8 steps
+   apart modulo T.
+
+Two lanes in one cycle are 1 to L - 1 steps apart. At an odd distance one of
+them is at an odd step, and at a distance of 2, 4 or 6 their rotated banks
+differ, so rule 1 holds for L up to 8. Rules 2 and 3 cover the requests
+outside the rotation by keeping them further apart than any two lanes. The
+model checks all three rules, and that T is a multiple of 8 and at most 992,
+every time it builds the program. The RTL also asserts that no macro ever
+sees two lane requests in one cycle.
+
+Capture registers
+-----------------
+
+Every bank's read data is registered beside the bank and broadcast to all
+lanes. Each lane captures it again in one register per bank of the
+coefficient, state and table groups, which holds the row until the next read
+of the same bank. The schedule may therefore use a row several steps after its
+read. The down-sweep merges each new state into the state capture register of
+its bank and writes the row back from there.
+
+Changes from the plan
+=====================
+
+=====================================================  ====================================================================
+Change                                                 Reason
+=====================================================  ====================================================================
+Program ROM instead of nested loop counters            See `Program ROM`_.
+Adaptor coefficients in word 3 of each table row,      32 root matrices fill the coefficient banks, so subtree coefficients
+so all 32 coefficient blocks hold root matrices        there would halve the circuits. The 1,024 free table words hold 32
+                                                       sets of 32.
+``d2`` no longer stored, the lane doubles ``x``        Frees the table word for the adaptor coefficient. Doubling is an
+                                                       exponent increment, exact and outside the FMA.
+Warm-start row holds the four port voltages, not the   Newton starts from the voltages, and the up-sweep recomputes the
+eight root waves                                       linear waves.
+Structure nibbles in the upper half of each            The four words were free, and the structure is read with the
+warm-start row                                         voltages at step 0 at no extra request.
+Flip-flop capture registers per bank in each lane      Rows stay usable after their read, which the packed schedule needs.
+Four fixed levels of eight slots                       Fixed depth makes the sweeps part of one fixed program.
+Register file of 121 words instead of at least 80      See `Register file`_.
+Evaluation at ALIGN, +4, +5, +9, on the 14-cycle       The row passes the bank output register and the lane's capture
+bound instead of one cycle inside it                   register, one cycle more than the plan assumed.
+T = 952 instead of 936                                 The issue-by-issue schedule with one issue port, within 992.
+Offset unclamped, ``c2 = 0`` in the end segments       A clamped offset made Newton crawl back after an overshoot.
+Tiny pivot replaced by +/-2^-20, update applied        Suppressing the update repeated the same failure next iteration.
+A pass also starts when its next sample repeats one    After a short frame a pass cut by a repeated channel would wait
+of its channels                                        forever for a last bit.
+=====================================================  ====================================================================
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle 1.5 times as wide as it is tall, at 62% starting
+utilization, with the macros counted in the utilized area as the floorplan
+command counts them. The macro area follows from the kit's abstracts:
+
+=====================  =====  ==================  =========
+Macro                  Count  Size (um)           Area (um2)
+=====================  =====  ==================  =========
+fakeram_256x64         8      16.72 x 42.0        5,617.9
+fakeram_256x128        4      16.72 x 84.0        5,617.9
+fakeram7_64x256        1      33.25 x 46.8        1,556.1
+fakeregfile_128x64     2      8.36 x 33.6         561.8
+Total                  15                         13,353.7
+=====================  =====  ==================  =========
+
+With ``A`` the standard-cell area of the first synthesis, the core area is
+``(A + 13,354 um2) / 0.62``, its height ``H = sqrt(area / 1.5)`` rounded up to
+a whole row of 0.270 um, and its width ``1.5 H`` rounded up to a whole site of
+0.054 um. The plan's estimate of 12,000 um2 of cells would give about 248 x
+165 um. That estimate predates the 121-word register file, so the outline is a
+pending figure until the first synthesis gives ``A``. It is then fixed at RTL
+freeze.
+
+Placement
+---------
+
+Data flows from west to east, as the lanes do. Ingress pins are on the west
+edge, egress pins on the east edge, APB and scan pins on the north edge, and
+``core_clk`` with ``core_rst_n`` at the centre of the south edge.
+
+::
+
+   north:  APB and scan pins | APB bridge, channel table, warm-start macro
+   middle: table pair 0/1 | sequencer, scheduler, lanes 0 to L-1, egress collector | table pair 2/3
+   south:  ingress queue | coefficient and state banks in four facing pairs, core_clk in the centre gap | egress queue
+
+The macros stand on the periphery with their pin edge (the left edge, on M4)
+facing a channel that leads to the logic. They are only mirrored, never
+rotated, so their pins stay on the M4 tracks. The eight 256x64 banks stand in
+facing pairs along the south edge, with the queues at the ends of that row
+near their port edges. The four 256x128 banks stand as a facing pair on each
+side above the south row, so a side column needs 42 + 84 = 126 um of the
+die height.
+
+A pin channel carries, along its length, one vertical wire per pin of the
+pair facing it, on M5 (pitch 0.048 um) and M7 (pitch 0.064 um). A pair of
+256x64 banks has 278 signal pins and a pair of 256x128 banks 534. With half of
+those tracks usable, a channel needs ``pins / (0.5 (1/0.048 + 1/0.064))`` um,
+which is about 15 um for a 256x64 pair and 29 um for a 256x128 pair. Each
+bank's read data is registered beside the bank and distributed along the lane
+row, and the lanes register it again. Signals cross over macros on M5 to M7.
+Signal routing stops at M7. M8 and M9 carry power only, and the M9 straps are
+the block's supply pins. For the IR analysis the macros draw an estimated
+37.5 mW, from the requirements' 2.0 mW per 256x64 or 128x64 macro and 3.5 mW
+per 256x128 or 64x256 macro.
+
+Clocks, modes and scan
+======================
+
+=====  ==========  ====================  ==========================
+Mode   core_clk    apb_clk               Case analysis
+=====  ==========  ====================  ==========================
+func   0.952 ns    10 ns, asynchronous   scan_en = 0, scan_mode = 0
+shift  10 ns       10 ns, same phase     scan_en = 1, scan_mode = 1
+=====  ==========  ====================  ==========================
+
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock, with 5% OCV.
+The core clock tree starts at the south centre and runs on M5 and above. Its
+insertion delay is at most 380 ps and its skew at most 60 ps at every corner,
+because the sample fabric and host bridge time to our registers register to
+register. The SRAM clock pins hang on the register tree, not on a separate
+macro tree, so the 60 ps cover them. The two domains meet only in the APB
+bridge, which passes each transfer by a toggle handshake through two-flop
+synchronizers. The crossings are bounded with ``set_max_delay``, never with
+clock groups. The resets are specified in the interface document, section
+*Resets*.
+
+Clock gating
+------------
+
+There is one level of clock gating, because every level adds insertion delay
+against the 380 ps. Every register group sits behind its own clock-gate
+wrapper around the kit's integrated gating cell. The groups are the
+register-file words (one gate per word), the capture registers, the lane
+operand and pipeline registers, the sequencer, the channel-table entries, the
+queue side arrays, the bank output registers and the APB request and response
+registers. An idle lane's gates stay closed for the whole pass and a converged
+lane's for its remaining Newton ops, and the operands of idle lanes and
+evaluators are held. Only the synchronizers, the APB handshake, the queue
+pointers, the scheduler state and the lane control-word registers run ungated.
+The control-word registers hold 37 bits per lane, 222 flops at L = 6. The share of gated
+flops, which must be at least 90%, is counted on the first synthesized
+netlist.
+
+Scan
+----
+
+Full scan uses 16 chains whose lengths differ by at most one flop, stitched by
+placement. The ``scan_out`` ports are tied low in the RTL and connected when
+the chains are stitched. The apb_clk flops head one chain, followed by a
+lockup latch. The test enable of every clock gate is ``scan_en``. In
+``scan_mode`` the reset synchronizers pass the reset ports straight through.
+Outside the synchronizers and the port handshake outputs every flop has a
+synchronous reset or none, so every flop can become a scan flop. The chain
+length is the flop count of the first synthesis divided by 16.
+
+Cell budget
+===========
+
+The plan budgets about 12,000 cells per lane at L = 6 and about 8,000 shared
+cells, near 80,000 synthesized and 88,000 placed. The first synthesis at L = 6
+gives the cells of one lane and of the shared logic separately. The placed
+count of another L is then estimated as ``(shared + L lane) x placed /
+synthesized`` with the ratio of the first placement, and L is set between 3
+and 8 to come nearest 80,000 placed cells, leaving out L = 7 by the program
+length rule above. The register file alone is 121 x 32 = 3,872 flops per lane,
+23,232 at L = 6, so the per-lane figure is expected above the plan's and L
+may come out below 6.
