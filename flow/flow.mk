@@ -1,0 +1,119 @@
+# Synthesis and layout of wdf_engine, stage by stage. A stage runs again only when the content
+# of one of its inputs has changed, so an edit restarts the flow from the stage that reads it.
+
+DESIGN := wdf_engine
+BUILD ?= build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+THREADS ?= 8
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/config.tcl flow/session.tcl
+export BUILD_DIR := $(BUILD)
+export THREADS
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-faults FORCE
+
+# The stamp of a stage holds the sums of its inputs and is rewritten only when they change.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a layout stage with its log
+define layout_stage
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# synthesis
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+
+$(STAMPS)/synth: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/config.tcl FORCE
+	$(stamp)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(BUILD)/synth $(LOGS)
+	$(SYNTHESIS) $(BUILD)/synth constraints/func.sdc $(RTL_FILES) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan: outline, macros, pins, taps and grid, scan flops
+$(STAMPS)/2_1_floorplan: $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl FORCE
+	$(stamp)
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
+	$(call layout_stage,floorplan)
+
+$(STAMPS)/2_2_macros: $(BUILD)/2_1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl FORCE
+	$(stamp)
+
+$(BUILD)/2_2_macros.odb: $(STAMPS)/2_2_macros
+	$(call layout_stage,macros)
+
+$(STAMPS)/2_3_pins: $(BUILD)/2_2_macros.odb $(FLOW_COMMON) flow/pins.tcl FORCE
+	$(stamp)
+
+$(BUILD)/2_3_pins.odb: $(STAMPS)/2_3_pins
+	$(call layout_stage,pins)
+
+$(STAMPS)/2_4_grid: $(BUILD)/2_3_pins.odb $(FLOW_COMMON) flow/grid.tcl FORCE
+	$(stamp)
+
+$(BUILD)/2_4_grid.odb: $(STAMPS)/2_4_grid
+	$(call layout_stage,grid)
+
+$(STAMPS)/2_5_scan: $(BUILD)/2_4_grid.odb $(FLOW_COMMON) flow/scan_swap.tcl FORCE
+	$(stamp)
+
+$(BUILD)/2_5_scan.odb: $(STAMPS)/2_5_scan
+	$(call layout_stage,scan_swap)
+
+floorplan: $(BUILD)/2_5_scan.odb
+
+# placement: global, scan chains, repair and legal placement
+$(STAMPS)/3_1_global: $(BUILD)/2_5_scan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl FORCE
+	$(stamp)
+
+$(BUILD)/3_1_global.odb: $(STAMPS)/3_1_global
+	$(call layout_stage,global_place)
+
+$(STAMPS)/3_2_stitched: $(BUILD)/3_1_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
+	$(stamp)
+
+$(BUILD)/3_2_stitched.odb: $(STAMPS)/3_2_stitched
+	$(call layout_stage,scan_stitch)
+
+$(STAMPS)/3_3_placed: $(BUILD)/3_2_stitched.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl FORCE
+	$(stamp)
+
+$(BUILD)/3_3_placed.odb: $(STAMPS)/3_3_placed
+	$(call layout_stage,detail_place)
+
+# timing at the slow corner in both modes, with scan flops and clock gates in
+$(STAMPS)/place_reports: $(BUILD)/3_3_placed.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/report_place.tcl FORCE
+	$(stamp)
+
+$(BUILD)/reports/place_func.txt $(BUILD)/reports/place_shift.txt &: $(STAMPS)/place_reports
+	MODE=func $(LAYOUT) flow/report_place.tcl > $(LOGS)/report_func.log 2>&1 || { tail -20 $(LOGS)/report_func.log; exit 1; }
+	MODE=shift $(LAYOUT) flow/report_place.tcl > $(LOGS)/report_shift.log 2>&1 || { tail -20 $(LOGS)/report_shift.log; exit 1; }
+
+# picture of the placed layout
+$(BUILD)/reports/placed.png: $(BUILD)/3_3_placed.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/3_3_placed.def IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+
+place: $(BUILD)/3_3_placed.odb $(BUILD)/reports/place_func.txt $(BUILD)/reports/place_shift.txt $(BUILD)/reports/placed.png check-floorplan
+
+# floorplan and scan targets on the placed layout, and the same check shown failing on broken copies
+check-floorplan: $(BUILD)/3_3_placed.odb
+	PLACED_DEF=$(BUILD)/3_3_placed.def FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def PLAN=$(BUILD)/floorplan_plan.tcl \
+		openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/reports/check_floorplan.txt; \
+		exit $${PIPESTATUS[0]}
+
+check-floorplan-faults: $(BUILD)/3_3_placed.odb
+	flow/floorplan_faults.sh $(BUILD)/3_3_placed.def $(BUILD)/2_1_floorplan.def $(BUILD)/floorplan_plan.tcl $(BUILD)/faults
+
+FORCE:
