@@ -17,6 +17,9 @@ estimate_parasitics -placement
 # gate and must get its buffer tree all the same.
 repair_design -case_ports
 
+# setup repair on the placed wires, before the tree; the clock-tree stage repairs again
+repair_timing -setup -setup_margin 10
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,8 +30,13 @@ NL_PORTS = 4
 ITERATIONS = 4
 
 FMA_LATENCY = 5
+# A lane takes its sample at step 0 and makes its first request at step 8, one bank
+# rotation later, so no request has to decode the sample in the cycle it arrives.
+START_STEP = 8
 READ_LATENCY = 4
 FLAG_LATENCY = 1
+# the lane decodes a step one cycle ahead, so what the decode reads must be there a cycle early
+DECODE_LATENCY = 1
 
 BANKED = ("coef", "state", "table")
 
@@ -156,7 +161,7 @@ class Scheduler:
         waiting = {id(item): len(item.before) for item in self.items}
         ready_at = {id(item): 0 for item in self.items}
         pending = [item for item in self.items if waiting[id(item)] == 0]
-        step = 0
+        step = START_STEP
         placed = 0
         while placed < len(self.items):
             candidates = sorted((item for item in pending if ready_at[id(item)] <= step),
@@ -217,7 +222,7 @@ def build():
         return ("F", row, epoch[0])
 
     # warm-start row and port voltages
-    sched.mem("warm", "read", writes=[(("WARM",), READ_LATENCY)])
+    sched.mem("warm", "read", writes=[(("WARM",), READ_LATENCY + DECODE_LATENCY)])
 
     # up-sweep, deepest level first
     for level in (3, 2, 1, 0):
@@ -329,7 +334,7 @@ def build():
     def swap(step):
         # the row exchange waits for the last op of the previous step
         sched.op("NR4", reads=[rf(Y + step), rf(E), ("PIV",), ("CONV",)],
-                 writes=[(rf(Y + step), FMA_LATENCY), (("PERM", step), FLAG_LATENCY)], step=step)
+                 writes=[(rf(Y + step), FMA_LATENCY), (("PERM", step), FLAG_LATENCY + DECODE_LATENCY)], step=step)
         epoch[0] += 1
         if step == NL_PORTS - 1:
             return
@@ -386,7 +391,7 @@ def build():
             sched.op("VUP", reads=[rf(A + row), rf(V + row), ("CONV",)],
                      writes=[(rf(V + row), FMA_LATENCY), (("FLAGS",), FLAG_LATENCY)], port=row)
         sched.op("ITER", reads=[("FLAGS",), ("CONV",)],
-                 writes=[(("CONV",), FLAG_LATENCY), (("PERM", -1), FLAG_LATENCY),
+                 writes=[(("CONV",), FLAG_LATENCY), (("PERM", -1), FLAG_LATENCY + DECODE_LATENCY),
                          (("FLAGS",), FLAG_LATENCY),
                          (("NCONV",), FLAG_LATENCY)],
                  iteration=iteration)

@@ -63,9 +63,12 @@ module wdf_lane
   localparam logic [31:0] FLOAT_HALF = 32'h3f00_0000;
   localparam logic [7:0]  UPDATE_LIMIT_FIELD = 8'd191;
 
+  // A step is decoded as it arrives and executed from the chain register a cycle later
+  control_t incoming;
   control_t control;
 
-  assign control = control_t'(control_in);
+  assign incoming = control_t'(control_in);
+  assign control = control_t'(control_out);
 
   // Control chain, never gated: the lanes behind depend on it
   always_ff @(posedge clock) begin
@@ -110,7 +113,7 @@ module wdf_lane
     end
   end
 
-  // Step 0 takes the sample straight from the hand-off
+  // The program makes no request before step 8, so every step reads the registered sample
   logic        active_now;
   logic [5:0]  channel_now;
   logic [28:1] entry_now;
@@ -119,9 +122,9 @@ module wdf_lane
   logic [3:0]  nonlinear;
   logic [1:0][5:0] probe_select;
 
-  assign active_now = first_in ? sample_valid : active;
-  assign channel_now = first_in ? sample_channel : channel;
-  assign entry_now = first_in ? sample_entry[28:1] : entry;
+  assign active_now = active;
+  assign channel_now = channel;
+  assign entry_now = entry;
   assign block = entry_now[5:1];
   assign adaptor_set = entry_now[10:6];
   assign nonlinear = entry_now[14:11];
@@ -174,37 +177,94 @@ module wdf_lane
   logic                 write_egress;
   logic [3:0][3:0][1:0] permutation;
 
+  logic [2:0][6:0] read_address_next;
+  a_source_t a_source_next;
+  logic [1:0] a_port_next;
+  logic a_negate_next;
+  b_source_t b_source_next;
+  logic [1:0] b_port_next;
+  logic b_negate_next;
+  c_source_t c_source_next;
+  logic [1:0] c_port_next;
+  logic c_negate_next;
+  logic [1:0] coefficient_bank_next;
+  logic coefficient_half_next;
+  logic a_coefficient_zero_next;
+  logic c_coefficient_zero_next;
+  logic issue_next;
+  logic newton_next;
+  logic write_register_next;
+  logic [6:0] write_address_next;
+  logic write_zero_next;
+  logic write_state_next;
+  logic write_egress_next;
+
   wdf_lane_decode u_decode (
-    .operation(control.op),
-    .index(control.index),
-    .column(control.column),
-    .pivot_step(control.step),
+    .operation(incoming.op),
+    .index(incoming.index),
+    .column(incoming.column),
+    .pivot_step(incoming.step),
     .nonlinear(nonlinear),
     .parallel(parallel),
     .permutation(permutation),
     .probe_select(probe_select),
-    .read_address(read_address),
-    .a_source(a_source),
-    .a_port(a_port),
-    .a_negate(a_negate),
-    .b_source(b_source),
-    .b_port(b_port),
-    .b_negate(b_negate),
-    .c_source(c_source),
-    .c_port(c_port),
-    .c_negate(c_negate),
-    .coefficient_bank(coefficient_bank),
-    .coefficient_half(coefficient_half),
-    .a_coefficient_zero(a_coefficient_zero),
-    .c_coefficient_zero(c_coefficient_zero),
-    .issue(issue),
-    .newton(newton),
-    .write_register(write_register),
-    .write_address(write_address),
-    .write_zero(write_zero),
-    .write_state(write_state),
-    .write_egress(write_egress)
+    .read_address(read_address_next),
+    .a_source(a_source_next),
+    .a_port(a_port_next),
+    .a_negate(a_negate_next),
+    .b_source(b_source_next),
+    .b_port(b_port_next),
+    .b_negate(b_negate_next),
+    .c_source(c_source_next),
+    .c_port(c_port_next),
+    .c_negate(c_negate_next),
+    .coefficient_bank(coefficient_bank_next),
+    .coefficient_half(coefficient_half_next),
+    .a_coefficient_zero(a_coefficient_zero_next),
+    .c_coefficient_zero(c_coefficient_zero_next),
+    .issue(issue_next),
+    .newton(newton_next),
+    .write_register(write_register_next),
+    .write_address(write_address_next),
+    .write_zero(write_zero_next),
+    .write_state(write_state_next),
+    .write_egress(write_egress_next)
   );
+
+  // decoded fields of the step that executes next cycle
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      issue <= 1'b0;
+      write_register <= 1'b0;
+      write_state <= 1'b0;
+      write_egress <= 1'b0;
+    end else begin
+      issue <= issue_next;
+      write_register <= write_register_next;
+      write_state <= write_state_next;
+      write_egress <= write_egress_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    read_address <= read_address_next;
+    a_source <= a_source_next;
+    a_port <= a_port_next;
+    a_negate <= a_negate_next;
+    b_source <= b_source_next;
+    b_port <= b_port_next;
+    b_negate <= b_negate_next;
+    c_source <= c_source_next;
+    c_port <= c_port_next;
+    c_negate <= c_negate_next;
+    coefficient_bank <= coefficient_bank_next;
+    coefficient_half <= coefficient_half_next;
+    a_coefficient_zero <= a_coefficient_zero_next;
+    c_coefficient_zero <= c_coefficient_zero_next;
+    newton <= newton_next;
+    write_address <= write_address_next;
+    write_zero <= write_zero_next;
+  end
 
   // Step enables: no sample, or a converged channel in a Newton step, does nothing
   logic       enabled;
@@ -216,7 +276,7 @@ module wdf_lane
   logic       iterate;
   logic       align;
 
-  assign enabled = active_now && !(newton && converged && !first_in);
+  assign enabled = active_now && !(newton && converged);
   assign slot = control.index;
   assign port = slot[1:0];
   assign search = enabled && control.op == OP_SRCH;

@@ -69,3 +69,13 @@ def test_program_rules():
     assert wdf_program.T <= 992 and wdf_program.T % 8 == 0
     kinds = {op.kind for op in wdf_program.SCHEDULE.ops}
     assert {"ALIGN", "SRCH", "VUP", "DN2", "PR2"} <= kinds
+
+
+def test_generated_rom_is_current(tmp_path):
+    # the committed ROM and package are exactly what the generator writes now
+    from pathlib import Path
+    from model import gen_program_rom
+    gen_program_rom.main(str(tmp_path / "wdf_program_rom.sv"))
+    root = Path(__file__).resolve().parents[2]
+    for name in ("wdf_program_rom.sv", "wdf_program_pkg.sv"):
+        assert (tmp_path / name).read_text() == (root / "rtl" / name).read_text(), name
