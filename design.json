@@ -58,13 +58,29 @@
   ],
   "bench": {
     "top": "wdf_engine_tb",
-    "files": [],
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/wdf_engine_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases/vectors"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial16",
+      "+test=single",
+      "+test=resets +seed=1",
+      "+test=backpressure",
+      "+test=frames",
+      "+test=paced96k",
+      "+test=circuits"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/wdf_engine.py",

@@ -1,0 +1,1017 @@
+#!/usr/bin/env python3
+# Writes the testbench's vector files from the engine and lane models
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+import numpy
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import fp32  # noqa: E402
+from model import wdf_engine as engine_model  # noqa: E402
+from model.wdf_engine import (  # noqa: E402
+    CHAN, CTRL, ERROR, ID, NL_COUPLE, NL_GRID, NONCONV0, NONCONV1, PROGRAM, STATUS, TOL, Engine,
+    Memory, ReadyPattern, adaptor_location, chan_value, coef_address, estimate, sample_cycles,
+    state_address, table_address, warm_address)
+
+GENERATOR = "tests/cases/gen_vectors.py"
+
+# APB script words: {op[7:0], flags[7:0], address[15:0], data[31:0], mask[31:0]}
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02          # (prdata & mask) == data
+OP_SEND = 0x03          # offer the next data ingress beats; their cycles count from here
+OP_WAIT_EGRESS = 0x04   # until data egress beats have arrived since the start
+OP_POLL = 0x05          # read again until (prdata & mask) == data
+OP_WAIT = 0x06          # data core cycles
+OP_MARK = 0x07          # data: 1 power window opens, 2 closes
+FLAG_ERROR = 0x01       # the access ends with pslverr
+
+# Ingress beats: {issue cycle[31:0], frame[3:0], data[63:0]}, the cycle counted from their SEND.
+# Expected egress beats: {frame[3:0], data[63:0]}. out_ready runs: {level[3:0], cycles[27:0]}
+# from the first SEND on; a run of zero cycles ends the list and out_ready then stays high.
+# Every file ends with a pad line after its last entry.
+
+FULL = 0xFFFFFFFF
+STATUS_IDLE_MASK = 0x00FFFF01
+
+SAMPLE_RATE = 96_000.0
+SAMPLE_PERIOD = 1.0 / SAMPLE_RATE
+FRAME_CYCLES = 10_937
+THERMAL_VOLTAGE = 0.02585
+SATURATION_CURRENT = 1e-14
+ALPHA_FORWARD = 0.98
+ALPHA_REVERSE = 0.5
+TOLERANCE = 2.0 ** -15
+
+# probe selects: p gives the voltage of root port p, 32 + s the voltage of slot s's element
+PROBE_SLOT = 32
+
+KIND_NONE = 0
+KIND_CAPACITOR = 1
+KIND_INDUCTOR = 2
+KIND_SOURCE0 = 3
+KIND_SOURCE1 = 4
+PARALLEL = 8
+
+
+def f32(value):
+    return fp32.from_float(value)
+
+
+# nonlinear port tables
+
+class Junction:
+    """Shockley junction i = Is (exp(v / Vt) - 1) on root port `port`, in waves of its resistance."""
+
+    def __init__(self, saturation, resistance=1.0, base=-64, exponent=-8):
+        self.saturation = saturation
+        self.resistance = resistance
+        self.base = base
+        self.exponent = exponent
+
+    def current(self, voltage):
+        return self.saturation * math.expm1(voltage / THERMAL_VOLTAGE)
+
+    def wave(self, voltage):
+        return self.resistance * self.current(voltage)
+
+    def grid_word(self):
+        return (self.exponent & 0xFF) << 16 | (self.base & 0xFFFF)
+
+    def segment(self, row):
+        # Quadratic through the start, middle and end of the segment; the end segments are
+        # straight so that the current goes on linearly beyond the table.
+        width = 2.0 ** self.exponent
+        start = (self.base + row) * width
+        first = self.wave(start)
+        middle = self.wave(start + width / 2)
+        last = self.wave(start + width)
+        if row in (0, 255):
+            return first, (last - first) / width, 0.0
+        curvature = 2 * (last - 2 * middle + first) / width ** 2
+        return first, (last - first) / width - curvature * width, curvature
+
+    def segment_words(self, row):
+        return [f32(value) for value in self.segment(row)]
+
+
+def transistor_ports(emitter_saturation=SATURATION_CURRENT):
+    # Ebers-Moll NPN on ports 2 (base-emitter) and 3 (base-collector), reciprocity
+    # alpha_F I_ES = alpha_R I_CS. Port currents enter at the base:
+    # i2 = F(v2) - alpha_R R(v3), i3 = R(v3) - alpha_F F(v2), so in waves of each port
+    # f2 = t2 - alpha_R (R2 / R3) t3 and f3 = t3 - alpha_F (R3 / R2) t2.
+    collector_saturation = emitter_saturation * ALPHA_FORWARD / ALPHA_REVERSE
+    emitter = Junction(emitter_saturation)
+    collector = Junction(collector_saturation)
+    couple2 = -ALPHA_REVERSE * emitter.resistance / collector.resistance
+    couple3 = -ALPHA_FORWARD * collector.resistance / emitter.resistance
+    return emitter, collector, couple2, couple3
+
+
+def standard_devices():
+    emitter, collector, couple2, couple3 = transistor_ports()
+    devices = {0: Junction(SATURATION_CURRENT), 1: Junction(SATURATION_CURRENT), 2: emitter, 3: collector}
+    return devices, {2: couple2, 3: couple3}
+
+
+# circuits
+
+class Element:
+    def __init__(self, kind, value):
+        self.kind = kind
+        self.value = value
+
+    def resistance(self):
+        # bilinear transform for reactances, internal resistance for sources
+        if self.kind == KIND_CAPACITOR:
+            return SAMPLE_PERIOD / (2 * self.value)
+        if self.kind == KIND_INDUCTOR:
+            return 2 * self.value / SAMPLE_PERIOD
+        return self.value
+
+
+def capacitor(farad):
+    return Element(KIND_CAPACITOR, farad)
+
+
+def inductor(henry):
+    return Element(KIND_INDUCTOR, henry)
+
+
+def source0(ohm):
+    return Element(KIND_SOURCE0, ohm)
+
+
+def source1(ohm):
+    return Element(KIND_SOURCE1, ohm)
+
+
+class Slot:
+    def __init__(self, element, parallel=True, state=0.0):
+        self.element = element
+        self.parallel = parallel
+        self.state = state
+
+
+class Circuit:
+    """Root ports between nodes (0 is ground), each with a chain of slots or a junction."""
+
+    def __init__(self, name, ports, chains, nonlinear, pair01=False, pair23=False, probes=(0, 0),
+                 warm=(0.0, 0.0, 0.0, 0.0)):
+        self.name = name
+        self.ports = ports
+        self.chains = chains
+        self.nonlinear = nonlinear
+        self.pair01 = pair01
+        self.pair23 = pair23
+        self.probes = probes
+        self.warm = warm
+
+    def slots(self, devices):
+        # Each slot is a three-port adaptor of its element, its child (slot + 8) and its parent,
+        # adapted towards the parent. Series: R_up = R_e + R_child, coefficient R_e / R_up.
+        # Parallel: G_up = G_e + G_child, coefficient G_e / G_up. A missing child is a short
+        # below a series adaptor and an open below a parallel one.
+        words = {}
+        port_resistance = {}
+        for port, chain in self.chains.items():
+            below = None
+            for level in range(len(chain) - 1, -1, -1):
+                slot = chain[level]
+                element = slot.element
+                own = element.resistance() if element is not None else None
+                if own is None:
+                    up = below
+                    share = 0.0
+                elif below is None:
+                    up = own
+                    share = 1.0
+                elif slot.parallel:
+                    up = 1.0 / (1.0 / own + 1.0 / below)
+                    share = up / own
+                else:
+                    up = own + below
+                    share = own / up
+                kind = element.kind if element is not None else KIND_NONE
+                nibble = kind | (PARALLEL if slot.parallel else 0)
+                words[port + 8 * level] = (nibble, share, slot.state)
+                below = up
+            if port not in self.nonlinear:
+                port_resistance[port] = below
+        for port in self.nonlinear:
+            port_resistance[port] = devices[port].resistance
+        return words, port_resistance
+
+    def scattering(self, port_resistance):
+        # Node analysis of the root: v = A^T u, KCL A G (a - v) = 0 and b = 2 v - a, so
+        # S = 2 A^T (A G A^T)^-1 A G - I. A parallel junction gives S = 2 1 G^T / sum(G) - I,
+        # a series one S = I - 2 R 1^T / sum(R). Ports the circuit leaves out get zero rows
+        # and columns.
+        used = sorted(self.ports)
+        nodes = sorted({node for pair in self.ports.values() for node in pair if node != 0})
+        incidence = numpy.zeros((len(nodes), len(used)))
+        for column, port in enumerate(used):
+            plus, minus = self.ports[port]
+            if plus:
+                incidence[nodes.index(plus), column] += 1.0
+            if minus:
+                incidence[nodes.index(minus), column] -= 1.0
+        conductance = numpy.diag([1.0 / port_resistance[port] for port in used])
+        nodal = incidence @ conductance @ incidence.T
+        inner = 2.0 * incidence.T @ numpy.linalg.solve(nodal, incidence @ conductance)
+        inner -= numpy.eye(len(used))
+        # a junction is lossless: S^T G S = G
+        assert numpy.allclose(inner.T @ conductance @ inner, conductance, rtol=1e-9, atol=1e-12)
+        matrix = numpy.zeros((8, 8))
+        for row, first in enumerate(used):
+            for column, second in enumerate(used):
+                matrix[first, second] = inner[row, column]
+        return matrix
+
+    def chan(self, root_block, adaptor_set):
+        mask = sum(1 << port for port in self.nonlinear)
+        return chan_value(1, root_block, adaptor_set, mask, int(self.pair01), int(self.pair23),
+                          self.probes[0], self.probes[1])
+
+
+def clipper(series=2200.0, farad=10e-9):
+    # source with series resistance into a capacitor and a diode to ground
+    return Circuit("diode clipper", {0: (1, 0), 4: (1, 0), 5: (1, 0)},
+                   {4: [Slot(capacitor(farad))], 5: [Slot(source0(series))]}, {0},
+                   probes=(0, PROBE_SLOT + 4))
+
+
+def antiparallel(series=1000.0, farad=10e-9):
+    return Circuit("anti-parallel diodes", {0: (1, 0), 1: (0, 1), 4: (1, 0), 5: (1, 0)},
+                   {4: [Slot(capacitor(farad))], 5: [Slot(source0(series))]}, {0, 1},
+                   probes=(0, 1))
+
+
+def common_emitter():
+    # NPN with base drive e0 through 10 kohm, collector supply e1 through 1 kohm, 1 nF at the
+    # collector; the warm start sits near the operating point
+    return Circuit("transistor pair", {2: (1, 0), 3: (1, 2), 4: (1, 0), 5: (2, 0), 6: (2, 0)},
+                   {4: [Slot(source0(10e3))], 5: [Slot(source1(1e3))],
+                    6: [Slot(capacitor(1e-9), state=3.8)]},
+                   {2, 3}, pair23=True, probes=(2, PROBE_SLOT + 6),
+                   warm=(0.0, 0.0, 0.65, -3.15))
+
+
+def worst_case():
+    # Two clamp diodes and a transistor with four linear ports of four levels each. The chains
+    # under the junction ports fill the remaining slots, so every slot of the channel is swept.
+    def ladder(first, second, third, fourth, parallel_first):
+        return [Slot(first, parallel_first), Slot(second, not parallel_first),
+                Slot(third, parallel_first), Slot(fourth, not parallel_first)]
+
+    chains = {
+        4: ladder(capacitor(100e-9), inductor(10e-3), capacitor(47e-9), inductor(1e-3), False),
+        5: ladder(capacitor(10e-9), inductor(1e-3), capacitor(22e-9), source0(470.0), True),
+        6: ladder(source1(1e3), capacitor(1e-9), inductor(100e-6), capacitor(10e-9), False),
+        7: ladder(source0(1e3), capacitor(4.7e-9), inductor(2.2e-3), capacitor(100e-9), False),
+    }
+    for port in range(4):
+        chains[port] = ladder(capacitor(1e-9 * (port + 1)), inductor(1e-3), capacitor(2.2e-9),
+                              inductor(4.7e-3), port % 2 == 0)
+    return Circuit("four junction ports, full subtrees",
+                   {0: (1, 0), 1: (0, 2), 2: (3, 0), 3: (3, 4), 4: (1, 3), 5: (2, 0), 6: (4, 0),
+                    7: (1, 0)},
+                   chains, {0, 1, 2, 3}, pair23=True, probes=(0, PROBE_SLOT + 31),
+                   warm=(0.0, 0.0, 0.3, -2.0))
+
+
+def series_diodes():
+    # Two diodes in series driven through 2 ohm. With 1 ohm ports the diode rows of S are
+    # [0.5 -0.5; -0.5 0.5] and the Jacobian at 0 V is 0.5 everywhere: the second pivot is zero.
+    return Circuit("two series diodes", {0: (1, 2), 1: (2, 0), 4: (1, 0)},
+                   {4: [Slot(source0(2.0))]}, {0, 1}, probes=(0, 1))
+
+
+# float64 reference of a circuit, with the same tables, solved to convergence
+
+class Reference:
+    def __init__(self, circuit, devices, couples):
+        self.circuit = circuit
+        self.devices = devices
+        self.couples = couples
+        self.words, resistance = circuit.slots(devices)
+        self.matrix = circuit.scattering(resistance)
+        self.states = {slot: word[2] for slot, word in self.words.items()}
+        self.voltages = list(circuit.warm)
+        self.nonlinear = sorted(circuit.nonlinear)
+        self.element_voltages = {}
+
+    def table(self, port, voltage):
+        device = self.devices[port]
+        width = 2.0 ** device.exponent
+        position = max(-(1 << 22), min(1 << 22, math.floor(voltage / width)))
+        row = max(0, min(255, position - device.base))
+        limit = (1 << 22) * width
+        offset = max(-limit, min(limit, voltage)) - (device.base + row) * width
+        c0, c1, c2 = device.segment(row)
+        return c0 + offset * (c1 + offset * c2), c1 + 2 * c2 * offset
+
+    def partner(self, port):
+        paired = self.circuit.pair01 if port < 2 else self.circuit.pair23
+        return port ^ 1 if paired and port ^ 1 in self.circuit.nonlinear else None
+
+    def waves(self, voltages):
+        # wave currents of the junction ports and their derivatives
+        size = len(self.nonlinear)
+        own = {port: self.table(port, voltages[index]) for index, port in enumerate(self.nonlinear)}
+        values = numpy.zeros(size)
+        slopes = numpy.zeros((size, size))
+        for index, port in enumerate(self.nonlinear):
+            values[index] = own[port][0]
+            slopes[index, index] = own[port][1]
+            other = self.partner(port)
+            if other is not None:
+                couple = self.couples.get(port, 0.0)
+                values[index] += couple * own[other][0]
+                slopes[index, self.nonlinear.index(other)] += couple * own[other][1]
+        return values, slopes
+
+    def step(self, e0, e1):
+        # up-sweep, deepest level first
+        upward = {}
+        element_waves = {}
+        for slot in sorted(self.words, reverse=True):
+            nibble, share, _ = self.words[slot]
+            kind = nibble & 7
+            element = {KIND_NONE: 0.0, KIND_CAPACITOR: self.states[slot],
+                       KIND_INDUCTOR: -self.states[slot], KIND_SOURCE0: e0, KIND_SOURCE1: e1}[kind]
+            child = upward.get(slot + 8, 0.0)
+            element_waves[slot] = element
+            if nibble & PARALLEL:
+                upward[slot] = share * element + (1 - share) * child
+            else:
+                upward[slot] = -(element + child)
+        incident = numpy.array([upward.get(port, 0.0) for port in range(8)])
+
+        # junction ports by Newton's method
+        nodes = self.nonlinear
+        if nodes:
+            inner = self.matrix[numpy.ix_(nodes, nodes)]
+            linear = [port for port in range(8) if port not in nodes]
+            drive = self.matrix[numpy.ix_(nodes, linear)] @ incident[linear]
+            identity = numpy.eye(len(nodes))
+            voltage = numpy.array([self.voltages[port] for port in nodes])
+            for _ in range(200):
+                values, slopes = self.waves(voltage)
+                residual = (identity - inner) @ voltage + (identity + inner) @ values - drive
+                jacobian = (identity - inner) + (identity + inner) @ slopes
+                change = numpy.linalg.solve(jacobian, -residual)
+                voltage = voltage + change
+                if numpy.max(numpy.abs(change)) <= 1e-13 * (1 + numpy.max(numpy.abs(voltage))):
+                    break
+            values, _ = self.waves(voltage)
+            for index, port in enumerate(nodes):
+                incident[port] = voltage[index] - values[index]
+                self.voltages[port] = voltage[index]
+        reflected = self.matrix @ incident
+
+        # down-sweep and states
+        arriving = {port: reflected[port] for port in range(8)}
+        for slot in sorted(self.words):
+            if slot % 8 in nodes:
+                continue
+            nibble, share, _ = self.words[slot]
+            element = element_waves[slot]
+            child = upward.get(slot + 8, 0.0)
+            parent = arriving.get(slot, 0.0)
+            if nibble & PARALLEL:
+                to_element = parent + upward[slot] - element
+                arriving[slot + 8] = parent + upward[slot] - child
+            else:
+                total = element + child + parent
+                to_element = element - share * total
+                arriving[slot + 8] = child - (1 - share) * total
+            if nibble & 7 in (KIND_CAPACITOR, KIND_INDUCTOR):
+                self.states[slot] = to_element
+            self.element_voltages[slot] = (element + to_element) / 2
+        return [(incident[port] + reflected[port]) / 2 for port in range(8)]
+
+    def probe(self, select, voltages):
+        if select >= PROBE_SLOT:
+            return self.element_voltages.get(select - PROBE_SLOT, 0.0)
+        return voltages[select]
+
+
+def settle(circuit, devices, couples, e0, e1, samples=400):
+    # rest state under constant excitations, kept as the circuit's initial state and warm start
+    reference = Reference(circuit, devices, couples)
+    for _ in range(samples):
+        voltages = reference.step(e0, e1)
+    for port in range(8):
+        for level in range(4):
+            slot = port + 8 * level
+            chain = circuit.chains.get(port, [])
+            if slot in reference.states and level < len(chain):
+                chain[level].state = reference.states[slot]
+    circuit.warm = tuple(voltages[port] if port in circuit.nonlinear else 0.0 for port in range(4))
+    return circuit
+
+
+# scenario construction
+
+class RaceError(Exception):
+    pass
+
+
+class Builder:
+    """One scenario's script, ingress beats and expected results, made by driving the model."""
+
+    def __init__(self, name, lanes, policy, table_rows=None, fill=None, run_sample=None):
+        self.name = name
+        self.lanes = lanes
+        self.policy = policy
+        self.table_rows = table_rows
+        self.layout = {}
+        memory = Memory(fill)
+        self.engine = Engine(lanes, run_sample=run_sample, memory=memory)
+        self.program_length = self.engine.program_length
+        self.script = []
+        self.beats = []
+        self.expected = []
+        self.ready_runs = []
+        self.phases = []
+        self.devices = {}
+        self.couples = {}
+        self.loaded_blocks = set()
+        self.loaded_sets = set()
+
+    # APB operations
+    def write(self, address, data):
+        # A pass reads the channel table, the registers and the memories while it runs, so
+        # configuration changes wait until the queue is empty or RUN is low.
+        configuration = address not in (CTRL, ERROR, NONCONV0, NONCONV1)
+        if configuration and self.engine.run and self.engine.queue:
+            raise RaceError(f"{self.name}: write to {address:#06x} with samples waiting")
+        error = self.engine.apb_write(address, data)
+        self.script.append((OP_WRITE, FLAG_ERROR if error else 0, address, data & FULL, 0))
+        if address == CTRL and self.engine.run and self.engine.queue:
+            self.drain([])
+
+    def read(self, address, mask=FULL):
+        data, error = self.engine.apb_read(address)
+        if error:
+            mask = 0
+        self.script.append((OP_READ, FLAG_ERROR if error else 0, address, data & mask, mask))
+        return data
+
+    def wait(self, cycles):
+        self.script.append((OP_WAIT, 0, 0, cycles, 0))
+
+    def mark(self, number):
+        self.script.append((OP_MARK, 0, 0, number, 0))
+
+    def ready(self, runs):
+        self.ready_runs = list(runs)
+
+    # traffic
+    def send(self, beats):
+        # beats: (issue cycle, frame bit, e0 value, e1 value), cycles from the SEND
+        self.script.append((OP_SEND, 0, 0, len(beats), 0))
+        timed = []
+        for cycle, frame, e0, e1 in beats:
+            data = f32(e1) << 32 | f32(e0)
+            self.beats.append((cycle, frame, data))
+            timed.append((cycle, self.engine.accept(data, frame)))
+        if not self.engine.run and len(self.engine.queue) > engine_model.QUEUE_DEPTH:
+            raise RaceError(f"{self.name}: more samples than the queue holds while RUN is low")
+        self.drain(timed)
+
+    def drain(self, timed):
+        pending = list(self.engine.queue)
+        waiting = [sample for _, sample in timed if sample is not None]
+        carried = [sample for sample in pending if sample not in waiting]
+        self.engine.advance()
+        self.expected.extend(self.engine.egress[len(self.expected):])
+        self.phases.append((len(self.script), timed, carried, bool(self.engine.run)))
+        self.script.append((OP_WAIT_EGRESS, 0, 0, len(self.expected), 0))
+        self.script.append((OP_POLL, 0, STATUS, self.engine.status(), STATUS_IDLE_MASK))
+
+    # configuration
+    def devices_setup(self, devices, couples):
+        self.devices = devices
+        self.couples = couples
+        for port, device in devices.items():
+            self.write(NL_GRID + 4 * port, device.grid_word())
+        for port, couple in couples.items():
+            self.write(NL_COUPLE + 4 * port, f32(couple))
+        for port, device in devices.items():
+            rows = range(256) if self.table_rows is None else sorted(self.table_rows.get(port, ()))
+            for row in rows:
+                words = device.segment_words(row)
+                for field, word in enumerate(words):
+                    if self.table_rows is None:
+                        self.engine.memory.write_word("table", port, row, field, word)
+                    else:
+                        self.write(table_address(port, row, field), word)
+
+    def circuit(self, channel, circuit, root_block, adaptor_set):
+        # Words the circuit leaves at zero are written only where the policy says the lanes
+        # need them: the whole root matrix, all 32 adaptor coefficients and states, all four
+        # warm-start voltages. The structure words are always written whole.
+        words, port_resistance = circuit.slots(self.devices)
+        used = sorted(circuit.ports)
+        reactive = [slot for slot, (nibble, _, _) in words.items()
+                    if nibble & 7 in (KIND_CAPACITOR, KIND_INDUCTOR)]
+        self.layout[channel] = (circuit, reactive)
+
+        # root matrix
+        if root_block not in self.loaded_blocks:
+            matrix = circuit.scattering(port_resistance)
+            for row in range(8):
+                for column in range(8):
+                    if self.policy["matrix"] or (row in used and column in used):
+                        self.write(coef_address(root_block, 8 * row + column), f32(matrix[row, column]))
+            self.loaded_blocks.add(root_block)
+
+        # adaptor coefficients
+        if adaptor_set not in self.loaded_sets:
+            for slot in range(32):
+                if self.policy["adaptors"] or slot in words:
+                    share = words.get(slot, (0, 0.0, 0.0))[1]
+                    bank, row = adaptor_location(adaptor_set, slot)
+                    self.write(table_address(bank, row, 3), f32(share))
+            self.loaded_sets.add(adaptor_set)
+
+        # structure, warm start and states
+        nibbles = [words.get(slot, (0, 0.0, 0.0))[0] for slot in range(32)]
+        for word in range(4):
+            value = sum(nibbles[8 * word + position] << (4 * position) for position in range(8))
+            self.write(warm_address(channel, 4 + word), value)
+        for port in range(4):
+            if self.policy["voltages"] or port in circuit.nonlinear:
+                self.write(warm_address(channel, port), f32(circuit.warm[port]))
+        for slot in range(32):
+            if self.policy["states"] or slot in reactive:
+                state = words[slot][2] if slot in words else 0.0
+                self.write(state_address(channel, slot), f32(state))
+        self.write(CHAN + 4 * channel, circuit.chan(root_block, adaptor_set))
+
+    def finish(self):
+        self.script.append((OP_END, 0, 0, 0, 0))
+
+
+def frames_of(channels, count, excitation, start=0, pace=0):
+    # beats of whole frames; excitation(channel, frame) gives (e0, e1)
+    beats = []
+    for frame in range(start, start + count):
+        for position, channel in enumerate(channels):
+            e0, e1 = excitation(channel, frame)
+            beats.append((frame * pace - start * pace if pace else 0, int(position == 0), e0, e1))
+    return beats
+
+
+def sine(amplitude, frequency, offset=0.0, supply=0.0):
+    def excitation(channel, frame):
+        phase = 2 * math.pi * frequency * frame / SAMPLE_RATE + 0.37 * channel
+        return offset + amplitude * math.sin(phase), supply
+    return excitation
+
+
+def final_reads(builder, channels):
+    # flags, then the states and warm-start words that the lanes write for these channels
+    builder.read(ERROR)
+    builder.read(NONCONV0)
+    builder.read(NONCONV1)
+    builder.read(STATUS, STATUS_IDLE_MASK)
+    for channel in channels:
+        circuit, reactive = builder.layout[channel]
+        for slot in reactive:
+            builder.read(state_address(channel, slot))
+        for port in sorted(circuit.nonlinear):
+            builder.read(warm_address(channel, port))
+        for word in range(4, 8):
+            builder.read(warm_address(channel, word))
+
+
+def standard_start(builder):
+    builder.read(ID)
+    builder.read(PROGRAM)
+    builder.read(CTRL)
+    builder.write(TOL, f32(TOLERANCE))
+
+
+# scenarios
+
+def scenario_circuits(builder):
+    standard_start(builder)
+    devices, couples = standard_devices()
+    builder.devices_setup(devices, couples)
+    layout = [
+        (0, clipper(), 0, 0),
+        (1, antiparallel(), 1, 1),
+        (2, settle(common_emitter(), devices, couples, 0.9, 5.0), 2, 2),
+        (3, settle(worst_case(), devices, couples, 0.0, 5.0), 3, 3),
+        (4, series_diodes(), 4, 4),
+        (5, clipper(series=10.0, farad=1e-6), 5, 5),
+        (33, antiparallel(), 1, 1),
+        (47, series_diodes(), 4, 4),
+        (63, settle(common_emitter(), devices, couples, 0.9, 5.0), 2, 2),
+    ]
+    staggered = list(range(8, 14))
+    for channel in staggered:
+        layout.append((channel, clipper(), 0, 0))
+    for channel, circuit, block, adaptor_set in layout:
+        builder.circuit(channel, circuit, block, adaptor_set)
+    channels = sorted(channel for channel, *_ in layout)
+
+    # Lanes of one pass take steps of growing size on the same clipper, so they leave the
+    # Newton loop in different iterations or not at all.
+    steps = {8: 0.0, 9: 0.5, 10: 2.4, 11: 3.0, 12: 8.0, 13: 40.0}
+    extremes = [-5.0, -1e5, -1e5, 0.0, 50.0, 50.0, 2e5, 0.0]
+
+    def excitation(channel, frame):
+        if channel in steps:
+            return (steps[channel] if frame % 2 == 0 else -0.5 * steps[channel]), 0.0
+        if channel == 5:
+            return extremes[frame % len(extremes)], 0.0
+        if channel in (2, 63):
+            return 0.9 + 0.05 * math.sin(0.9 * frame), 5.0
+        if channel in (4, 47):
+            return (1.5, 1.5, 0.0, 2.5)[frame % 4], 0.0
+        if channel == 3:
+            return 2.0 * math.sin(0.7 * frame), 5.0
+        return 3.0 * math.sin(0.15 * frame + 0.5 + 0.2 * channel), 0.0
+
+    builder.write(CTRL, 1)
+    builder.send(frames_of(channels, 4, excitation))
+    builder.read(NONCONV0)
+    builder.read(NONCONV1)
+    builder.write(NONCONV0, FULL)
+    builder.write(NONCONV1, FULL)
+    builder.send(frames_of(channels, 4, excitation, start=4))
+    final_reads(builder, [0, 2, 3, 4, 5, 12, 63])
+
+
+def scenario_frames(builder):
+    standard_start(builder)
+    devices, couples = standard_devices()
+    builder.devices_setup({0: devices[0]}, {})
+    for channel in (0, 1, 2, 3, 6):
+        builder.circuit(channel, clipper(), 0, 0)
+    builder.write(CHAN + 4 * 6, 0)
+
+    # unmapped and unaligned accesses
+    for address in (0x0018, 0x0028, 0x0060, 0x0200, 0x1FFC, 0xA800, 0xFFFC, 0x0006):
+        builder.read(address)
+    builder.write(0x0030, FULL)
+    builder.write(0x0102, FULL)
+    builder.read(CHAN + 4 * 6)
+    builder.read(coef_address(0, 4))
+    builder.read(coef_address(0, 8 * 5 + 4))
+    builder.read(table_address(*adaptor_location(0, 5), 3))
+
+    excitation = sine(2.0, 3000.0)
+    builder.write(CTRL, 1)
+
+    # a beat before any frame is dropped
+    builder.send([(0, 0, 0.5, 0.0)])
+    builder.read(ERROR)
+    builder.write(ERROR, 1)
+    builder.read(ERROR)
+
+    # whole, short, whole, long and whole frames
+    beats = frames_of([0, 1, 2, 3], 1, excitation)
+    beats += frames_of([0, 1], 1, excitation, start=1)
+    beats += frames_of([0, 1, 2, 3], 1, excitation, start=2)
+    beats += frames_of([0, 1, 2, 3], 1, excitation, start=3) + [(0, 0, 7.0, 0.0), (0, 0, -7.0, 0.0)]
+    beats += frames_of([0, 1, 2, 3], 1, excitation, start=4)
+    builder.send(beats)
+    builder.read(ERROR)
+    builder.write(ERROR, 2)
+    builder.read(ERROR)
+    builder.write(ERROR, 1)
+    builder.read(ERROR)
+
+    # samples wait while RUN is low
+    builder.write(CTRL, 0)
+    builder.send(frames_of([0, 1, 2, 3], 1, excitation, start=5))
+    builder.read(STATUS)
+    builder.write(CHAN + 4 * 6, clipper().chan(0, 0))
+    builder.write(CTRL, 1)
+
+    # channel 6 joins, then channel 1 leaves
+    builder.send(frames_of([0, 1, 2, 3, 6], 2, excitation, start=6))
+    builder.write(CHAN + 4 * 1, 0)
+    builder.send(frames_of([0, 2, 3, 6], 2, excitation, start=8))
+
+    # a short frame waits for the next frame's first beat
+    builder.send(frames_of([0, 2], 1, excitation, start=10))
+    builder.send(frames_of([0, 2, 3, 6], 1, excitation, start=11))
+    final_reads(builder, [0, 6])
+
+
+def scenario_backpressure(builder):
+    standard_start(builder)
+    devices, _ = standard_devices()
+    builder.devices_setup({0: devices[0]}, {})
+    channels = list(range(0, 64, 4))
+    for channel in channels:
+        builder.circuit(channel, clipper(), 0, 0)
+    builder.ready([(0, 30_000)] + [(1, 40), (0, 120)] * 100)
+    builder.write(CTRL, 1)
+    builder.send(frames_of(channels, 10, sine(2.5, 2000.0)))
+    final_reads(builder, channels[:2])
+
+
+def load_channels(builder, channels):
+    standard_start(builder)
+    devices, _ = standard_devices()
+    builder.devices_setup({0: devices[0]}, {})
+    for channel in channels:
+        builder.circuit(channel, clipper(), 0, 0)
+
+
+def scenario_fullload(builder):
+    channels = list(range(64))
+    load_channels(builder, channels)
+    builder.write(CTRL, 1)
+    builder.mark(1)
+    builder.send(frames_of(channels, 3, sine(2.0, 1000.0)))
+    builder.mark(2)
+    final_reads(builder, [0, 63])
+
+
+def scenario_rate96k(builder):
+    channels = list(range(64))
+    load_channels(builder, channels)
+    builder.write(CTRL, 1)
+    builder.mark(1)
+    builder.send(frames_of(channels, 3, sine(2.0, 1000.0), pace=FRAME_CYCLES))
+    builder.mark(2)
+    final_reads(builder, [0, 63])
+
+
+def scenario_partial16(builder):
+    channels = list(range(0, 64, 4))
+    load_channels(builder, channels)
+    builder.write(CTRL, 1)
+    builder.mark(1)
+    builder.send(frames_of(channels, 3, sine(2.0, 1000.0), pace=FRAME_CYCLES))
+    builder.mark(2)
+    final_reads(builder, [0, 60])
+
+
+def scenario_idle(builder):
+    builder.read(ID)
+    for channel in range(64):
+        builder.write(CHAN + 4 * channel, clipper().chan(0, 0))
+    builder.write(CTRL, 1)
+    builder.mark(1)
+    builder.wait(5_000)
+    builder.mark(2)
+    builder.read(STATUS)
+    builder.read(ERROR)
+
+
+def scenario_single(builder):
+    # one clipper channel, samples spaced so that each finds the engine empty
+    standard_start(builder)
+    devices, _ = standard_devices()
+    builder.devices_setup({0: devices[0]}, {})
+    builder.circuit(37, clipper(), 0, 0)
+    builder.write(CTRL, 1)
+    builder.send([(k * 1200, 1, 2.0 * math.sin(0.7 * k), 0.0) for k in range(6)])
+    final_reads(builder, [37])
+
+
+SCENARIOS = {
+    "circuits": scenario_circuits,
+    "single": scenario_single,
+    "frames": scenario_frames,
+    "backpressure": scenario_backpressure,
+    "fullload": scenario_fullload,
+    "rate96k": scenario_rate96k,
+    "partial16": scenario_partial16,
+    "idle": scenario_idle,
+}
+
+
+# planning and checks
+
+def segment_rows(builder):
+    # table rows the lanes read, per junction port
+    rows = {}
+    for group, bank, row in builder.engine.memory.reads:
+        if group == "table" and bank in builder.devices:
+            rows.setdefault(bank, set()).add(row)
+    return rows
+
+
+def random_fill(seed):
+    generator = random.Random(seed)
+    cache = {}
+
+    def fill(group, bank, row, word):
+        key = (group, bank, row, word)
+        if key not in cache:
+            cache[key] = generator.getrandbits(32)
+        return cache[key]
+    return fill
+
+
+def constant_fill(word):
+    return lambda group, bank, row, index: word
+
+
+FILLS = (random_fill(1), constant_fill(0x7FC00001))
+
+
+def outcome(builder):
+    return builder.script, builder.expected
+
+
+MINIMAL = {"matrix": False, "adaptors": False, "states": False, "voltages": False}
+
+
+def attempt(name, lanes, policy, run_sample):
+    # The first run has every table in the model and notes the rows the lanes read; only those
+    # go into the script. Two more runs start from random memory contents, so a word that the
+    # script leaves unwritten and the lanes use shows as a difference.
+    scenario = SCENARIOS[name]
+    plan = Builder(name, lanes, policy, run_sample=run_sample)
+    scenario(plan)
+    rows = segment_rows(plan)
+    final = Builder(name, lanes, policy, table_rows=rows, run_sample=run_sample)
+    scenario(final)
+    final.finish()
+    if plan.expected != final.expected:
+        return None
+    for fill in FILLS:
+        check = Builder(name, lanes, policy, table_rows=rows, fill=fill, run_sample=run_sample)
+        scenario(check)
+        check.finish()
+        if outcome(check) != outcome(final):
+            return None
+    return final
+
+
+def physics(builder):
+    # probes against the float64 reference, on samples that converged
+    report = []
+    samples = sorted((sample.number, sample, beat, nonconv)
+                     for results in builder.engine.passes for sample, beat, nonconv in results)
+    for channel, (circuit, _) in sorted(builder.layout.items()):
+        reference = Reference(circuit, builder.devices, builder.couples)
+        worst = 0.0
+        count = 0
+        for _, sample, beat, nonconv in samples:
+            if sample.channel != channel:
+                continue
+            voltages = reference.step(fp32.to_float(sample.e0), fp32.to_float(sample.e1))
+            for probe, select in enumerate(circuit.probes):
+                if nonconv:
+                    continue
+                got = fp32.to_float((beat[0] >> (32 * probe)) & FULL)
+                wanted = reference.probe(select, voltages)
+                worst = max(worst, abs(got - wanted) / (1.0 + abs(wanted)))
+                count += 1
+        report.append((channel, circuit.name, count, worst))
+    return report
+
+
+learned = dict(MINIMAL)
+
+
+def build(name, lanes, run_sample=None):
+    # The groups that one scenario needed whole are tried first for the next.
+    global learned
+    final = attempt(name, lanes, learned, run_sample)
+    if final is not None:
+        return final
+
+    # load whole groups, then leave out again each group that the lanes do not need
+    policy = {group: True for group in MINIMAL}
+    final = attempt(name, lanes, policy, run_sample)
+    if final is None:
+        raise SystemExit(f"{name}: results depend on memory words that the script never writes")
+    for group in MINIMAL:
+        trial = dict(policy, **{group: False})
+        result = attempt(name, lanes, trial, run_sample)
+        if result is not None:
+            policy, final = trial, result
+    learned = policy
+    print(f"{name}: whole groups loaded: {[group for group, whole in policy.items() if whole]}")
+    return final
+
+
+# files
+
+def header(name, kind):
+    return f"// Generated by {GENERATOR} (scenario {name}, {kind}); do not edit\n"
+
+
+def write_hex(path, name, kind, lines):
+    with open(path, "w") as handle:
+        handle.write(header(name, kind))
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def cycle_estimate(builder):
+    # core cycles of the whole run, with APB accesses at their estimated cost, and the cycles
+    # per sample of the busiest stretch of traffic
+    out_step = engine_model.program_constants()[1] or builder.program_length
+    ready = ReadyPattern(builder.ready_runs)
+    total = 0
+    previous = 0
+    first_send = None
+    busiest = None
+    stuck = 0
+    for position, timed, carried, run in builder.phases:
+        script = builder.script[previous:position]
+        total += sum(engine_model.APB_ACCESS_CYCLES for op in script if op[0] in (OP_WRITE, OP_READ))
+        total += sum(op[3] for op in script if op[0] == OP_WAIT)
+        previous = position
+        if first_send is None:
+            first_send = total
+        pattern = ReadyPattern(runs_from(ready, total - first_send))
+        result = estimate(timed, builder.lanes, builder.program_length, out_step, pattern, run=run,
+                          pending=carried)
+        total += result["cycles"]
+        stuck = len(result["stuck"])
+        if busiest is None or len(result["starts"]) > len(busiest["starts"]):
+            busiest = result
+    script = builder.script[previous:]
+    total += sum(engine_model.APB_ACCESS_CYCLES for op in script if op[0] in (OP_WRITE, OP_READ))
+    total += sum(op[3] for op in script if op[0] == OP_WAIT)
+    return total, busiest and sample_cycles(busiest), stuck
+
+
+def runs_from(ready, offset):
+    runs = []
+    for start, stop, level in ready.edges:
+        if stop <= offset:
+            continue
+        runs.append((level, stop - max(start, offset)))
+    return runs
+
+
+def emit(builder, directory):
+    name = builder.name
+    apb = [f"{op:02x}{flags:02x}{address:04x}{data:08x}{mask:08x}"
+           for op, flags, address, data, mask in builder.script]
+    ingress = [f"{cycle:08x}{frame:01x}{data:016x}" for cycle, frame, data in builder.beats]
+    ingress.append(f"{0:025x}")
+    egress = [f"{frame:01x}{data:016x}" for data, frame in builder.expected]
+    egress.append(f"{0:017x}")
+    ready = [f"{level:01x}{length:07x}" for level, length in builder.ready_runs]
+    ready.append(f"{1:01x}{0:07x}")
+    write_hex(directory / f"{name}.apb.hex", name, "APB script", apb)
+    write_hex(directory / f"{name}.in.hex", name, "ingress beats", ingress)
+    write_hex(directory / f"{name}.out.hex", name, "expected egress beats", egress)
+    write_hex(directory / f"{name}.ready.hex", name, "out_ready runs", ready)
+    cycles, rate, stuck = cycle_estimate(builder)
+    return {
+        "name": name,
+        "apb": len(apb),
+        "beats": len(builder.beats),
+        "egress": len(builder.expected),
+        "ready": len(ready),
+        "cycles": cycles,
+        "rate": rate,
+        "stuck": stuck,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "vectors"))
+    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("scenarios", nargs="*", default=list(SCENARIOS))
+    arguments = parser.parse_args()
+    directory = Path(arguments.out)
+    directory.mkdir(parents=True, exist_ok=True)
+    summary = []
+    for name in arguments.scenarios:
+        builder = build(name, arguments.lanes)
+        summary.append(emit(builder, directory))
+        for channel, circuit, count, worst in physics(builder):
+            print(f"{name}: channel {channel} ({circuit}): {count} converged probes,"
+                  f" largest relative difference to float64 {worst:.2e}")
+    with open(directory / "manifest.txt", "w") as handle:
+        handle.write(f"// Generated by {GENERATOR} (scenario summary); do not edit\n")
+        length = engine_model.program_constants()[0]
+        handle.write(f"// lanes {arguments.lanes}, program length {length}\n")
+        handle.write("// scenario apb_lines ingress_beats egress_beats ready_runs estimated_cycles"
+                     " cycles_per_sample samples_left\n")
+        for item in summary:
+            rate = f"{item['rate']:.1f}" if item["rate"] else "-"
+            handle.write(f"{item['name']} {item['apb']} {item['beats']} {item['egress']} {item['ready']}"
+                         f" {item['cycles']} {rate} {item['stuck']}\n")
+    for item in summary:
+        print(item)
+
+
+if __name__ == "__main__":
+    main()
