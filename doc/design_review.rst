@@ -3,7 +3,9 @@ Hasparren-WDF engine design review
 ====================================
 
 The runs named ``test=...`` are the testbench's runs, as listed by their
-plusargs in design.json.
+plusargs in design.json. The circuit cases (staggered convergence, table ends,
+deep subtrees, the worst case, the transistor pair and the singular Jacobian)
+all run in ``test=circuits``.
 
 Each row is a failing case worked through the plan, with the fix that the
 design now carries or the reason for none. Rows 1 to 16 were found in the plan
@@ -36,7 +38,7 @@ specification*.
      - serious
      - The control-word registers run whenever a pass runs. Masking acts on
        the datapath and register-file enables only.
-     - ``test=stagger``
+     - ``test=circuits``
    * - 3
      - ``core_rst_n`` alone after a completed APB write resets the core half's
        toggle, so the write is replayed. ``apb_rst_n`` alone starts a
@@ -65,36 +67,39 @@ specification*.
      - Segments of equal width 2^k from a base per port, with the index
        clamped at both ends. The offset clamp of the first fix was removed
        again (row 19).
-     - ``test=table_ends``
+     - ``test=circuits``
    * - 6
      - A ladder of 32 elements under one root port needs 31 dependent adaptor
        levels, at least 155 cycles for each sweep.
      - serious
      - Subtrees have four levels per root port, within the plan's limit of
        six, and the sweeps are scheduled for that depth.
-     - ``test=deep``
+     - ``test=circuits``
    * - 7
      - Four diode ports and 32 slots keep 72 to 76 words live in a 64-word
        register file.
      - serious
      - The register file is sized from the specification's liveness count,
        121 words.
-     - ``test=worst``
+     - ``test=circuits``
    * - 8
      - A 32-slot subtree with a transistor needs 66 coefficients in a 64-word
        block, and 32 circuits with their own subtree blocks need 64 blocks.
      - serious
      - The Ebers-Moll couplings moved to per-port registers. The subtree
        coefficients later left the coefficient banks altogether (row 17).
-     - ``test=transistor``
+     - ``test=circuits``
    * - 9
      - At L = 6 a 96 kHz frame needs 11 passes, so T must stay below 994, not
        1,024. The Newton schedule also assumed two issues per cycle.
      - serious
      - T is bounded by ``1,024 x 64 / (L ceil(64/L))``, 992 at L = 6, and
        the program comes from an issue-by-issue schedule with one issue port.
-       T = 952.
-     - ``test=workload`` (cycles per sample), ``test=paced96k``
+       T = 960.
+     - ``test=workload`` (cycles per sample). ``test=paced96k`` fails at
+       L = 3 and is open, because a frame of 64 channels takes 22 passes,
+       21,120 cycles against the 10,937 of a 96 kHz frame. Six lanes would
+       pass it but do not fit the cell budget.
    * - 10
      - The west column stacks the ingress queue and two 84 um table banks,
        201.6 um against a die height of about 163 um.
@@ -108,7 +113,7 @@ specification*.
      - serious
      - Such a pivot gets a defined value and the non-convergence flag is set.
        The handling of its update was revised (row 20).
-     - ``test=singular``
+     - ``test=circuits``
    * - 12
      - ``in_ready`` is high when ``core_rst_n`` is asserted, so with a
        synchronous reset a beat is accepted on the first edge of the reset.
@@ -120,8 +125,8 @@ specification*.
      - The warm-start macro is one bank outside the rotation. A write at step
        T - 3 meets lane 0's read at step 0 of the next pass.
      - minor
-     - Its read and write lie at least 8 steps apart modulo T (steps 0 and
-       758), which the model checks whenever it builds the program. Every
+     - Its read and write lie at least 8 steps apart modulo T (steps 8 and
+       766), which the model checks whenever it builds the program. Every
        bank asserts that it never sees two lane requests in one cycle.
      - bank assertion in every run
    * - 14
@@ -154,7 +159,7 @@ specification*.
        holds 32 sets of 32. The table no longer stores ``d2``, because the
        lane doubles the offset. The structure nibbles moved to the upper half
        of the warm-start row.
-     - ``test=worst``, ``test=workload``
+     - ``test=circuits``, ``test=workload``
    * - 18
      - A reset of one domain alone clears flops of the other domain
        asynchronously. A flop there that is running can then change at any
@@ -179,7 +184,7 @@ specification*.
      - serious
      - Only the index is clamped. The offset is not, and segments 0 and 255
        have ``c2 = 0``, so the current continues along a straight line.
-     - ``test=table_ends``
+     - ``test=circuits``
    * - 20
      - Suppressing the update on a zero pivot leaves the voltages unchanged,
        so the next iteration builds the same Jacobian, meets the same pivot
@@ -187,4 +192,4 @@ specification*.
      - serious
      - The pivot is replaced by 2^-20 with its sign, the update is applied,
        subject to the 2^64 update check, and the non-convergence flag is set.
-     - ``test=singular``
+     - ``test=circuits``

@@ -7,11 +7,11 @@ two probe voltages per sample on its egress port, and is configured and loaded
 through APB. This document gives what is seen at the ports and registers. The
 arithmetic is given in the document *Hasparren-WDF engine specification*.
 
-The top module has one parameter, ``LANES`` (L), between 3 and 8 and 6 by
+The top module has one parameter, ``LANES`` (L), between 3 and 8 and 3 by
 default. The engine has 64 channels, 8 root ports of which ports 0 to 3 may
 be nonlinear, 32 coefficient blocks, 32 adaptor sets, 256 table segments per
 port, 32 state slots per channel and at most 4 Newton iterations. Its program
-length T is 952 core cycles.
+length T is 960 core cycles.
 
 Ports
 =====
@@ -106,11 +106,18 @@ and stops before a sample whose channel is already in the pass. A pass starts
 when all of these hold:
 
 1. ``CTRL.RUN`` is 1.
-2. The previous pass started at least T = 952 cycles earlier.
+2. The previous pass started at least T = 960 cycles earlier.
 3. The pass has L samples, or its last sample has the last bit, or the next
    queued sample repeats one of its channels.
 4. The free egress entries, less the beats owed to passes in flight, cover the
    samples of the pass.
+
+Rule 3 keeps a short frame from stalling the queue. A short frame has no
+sample with the last bit, and the next frame's first beat may repeat a channel
+of the pass that holds the short frame's remainder. Without rule 3 that pass
+could neither take the beat nor start. The remainder of a short frame that is
+the last one sent still waits in the queue, until the first beat of the next
+frame arrives.
 
 Sample j of a pass runs on lane j. The channel table entry of its channel is
 read when the pass starts, so ``ROOT_BLOCK``, ``ADAPTOR_SET``, ``NL_MASK``, the
@@ -126,13 +133,20 @@ both IEEE binary32, and ``out_frame`` repeats the frame bit of the sample. A
 beat transfers on a rising ``core_clk`` edge with ``out_valid`` and
 ``out_ready`` both high, and ``out_valid`` stays high with the same beat until
 it is taken. Lane j writes its beat into the 128-entry egress queue at step
-939 of its program, that is 939 + j cycles after lane 0 started the pass. The
+947 of its program, that is 947 + j cycles after lane 0 started the pass. The
 sample's non-convergence flag is ORed into the channel's ``NONCONV`` bit with
 its beat.
 
-With every pass full, the engine needs T/L cycles per sample, 158.7 at
-L = 6. A frame of 64 channels at 96 kHz needs 11 passes at L = 6, which take
-10,472 of its 10,937 core cycles.
+When the engine is empty and ``out_ready`` is high, the egress beat of a
+sample transfers T - 3 cycles after the edge that accepted its ingress beat,
+957 cycles at T = 960. The testbench's ``test=single`` run checks this
+latency (figure ``bench_latency_cycles``, 957, of
+``signoff run signoff/wdf_engine.toml --only lock,design,bench``).
+
+With every pass full, the engine needs T/L cycles per sample, 320 at L = 3.
+A frame of 64 channels takes ``ceil(64/3) = 22`` passes, 21,120 core cycles,
+so 64 channels run at frame rates up to about 49.7 kHz, and 32 channels
+(11 passes, 10,560 cycles) at 96 kHz. 64 channels at 96 kHz need six lanes.
 
 APB
 ===
@@ -158,7 +172,7 @@ Address          Name               Access  Reset         Contents
 ``0x0008``       ``STATUS``         RO      0             see below
 ``0x000C``       ``ERROR``          W1C     0             [0] ``LONG_FRAME``, [1] ``SHORT_FRAME``
 ``0x0010``       ``TOL``            RW      0             FP32 convergence tolerance
-``0x0014``       ``PROGRAM``        RO      952           T, the program length in core cycles
+``0x0014``       ``PROGRAM``        RO      960           T, the program length in core cycles
 ``0x0020``       ``NONCONV0``       W1C     0             bit c: channel c did not converge, c < 32
 ``0x0024``       ``NONCONV1``       W1C     0             bit c: channel 32 + c did not converge
 ``0x0040 + 4p``  ``NL_GRID_p``      RW      0             [15:0] base b, [23:16] exponent k, both signed

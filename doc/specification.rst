@@ -8,9 +8,10 @@ The engine
 The ``wdf_engine`` block solves 64 wave digital filter circuits in IEEE
 binary32, one circuit per channel. For every channel sample it takes two
 excitations from the ingress port and returns two probe voltages on the egress
-port. Every sample runs the same fixed program of T = 952 cycles on one of L
+port. Every sample runs the same fixed program of T = 960 cycles on one of L
 fused multiply-add lanes, so the timing of the engine never depends on the
-data. L is a build parameter between 3 and 8 and is planned at 6. The ports,
+data. L is a build parameter between 3 and 8 and is 3, set after the first
+synthesis (see `Cell budget`_). The ports,
 registers and memory windows are specified in the document *Hasparren-WDF
 engine interface*.
 
@@ -81,8 +82,10 @@ A pass takes up to L channel samples from the head of the ingress queue and
 gives sample j to lane j. Every lane runs the same program, lane j delayed by
 exactly j cycles, so lane j executes step t in cycle ``start + t + j``. The
 control word of each step comes from a program ROM, is registered for lane 0,
-and travels from lane to lane through one register per lane. The lanes
-therefore sit in a row from west to east, and no control net spans the die.
+and travels from lane to lane through one register per lane. Each lane
+decodes a step one cycle ahead, from the word on its chain input, and executes
+it from its chain register a cycle later. The lanes therefore sit in a row
+from west to east, and no control net spans the die.
 Because the lanes are one cycle apart, two lanes never execute the same step
 in the same cycle, which keeps the shared single-port banks free of conflicts
 (see `Memories`_).
@@ -99,12 +102,15 @@ because the lanes behind it depend on it.
 Program length
 --------------
 
-The last memory request of the program is the egress write at step 939. The
+A lane takes its sample at step 0 and makes its first request at step 8, one
+bank rotation later, so no request has to be decoded from the sample in the
+cycle in which it arrives (``START_STEP`` in ``model/wdf_program.py``). The
+last memory request of the program is the egress write at step 947. The
 program leaves nine more steps, so that the last write of lane 7 has landed
-before lane 0 of the next pass makes its first request, which gives 948.
-This is rounded up to a multiple of 8, so T = 952. All figures of this section
+before lane 0 of the next pass makes its first request, which gives 956.
+This is rounded up to a multiple of 8, so T = 960. All figures of this section
 and of `The program`_ come from ``python3 model/wdf_program.py``, which prints
-the step listing and ends with ``T 952 ops 848 egress step 939``.
+the step listing and ends with ``T 960 ops 848 egress step 947``.
 
 The requirements ask for about 1,024/L cycles per channel sample. At a frame
 rate of 96 kHz the last pass of a frame may start before the next frame
@@ -113,7 +119,7 @@ full. The program therefore has to satisfy
 ``T <= 1024 * 64 / (L * ceil(64/L))``, rounded down to a multiple of 8:
 
 ===  ==========  ==========  ==============
-L    ceil(64/L)  Bound on T  T = 952 fits
+L    ceil(64/L)  Bound on T  T = 960 fits
 ===  ==========  ==========  ==============
 3    22          992         yes
 4    16          1,024       yes
@@ -123,10 +129,22 @@ L    ceil(64/L)  Bound on T  T = 952 fits
 8    8           1,024       yes
 ===  ==========  ==========  ==============
 
-At L = 6 a full pass costs 952/6 = 158.7 cycles per sample against the 170.7
-of the requirement. A 96 kHz frame lasts 10,937 core cycles at 1.05 GHz, and
-its 11 passes take 10,472, so 465 cycles remain. L = 7 is excluded unless the
-program is shortened to 936.
+At L = 3 a full pass costs 960/3 = 320 cycles per sample against the 341.3
+of the requirement. A frame of 64 channels takes 22 passes, which is 21,120
+core cycles, so 64 channels run at frame rates up to about 49.7 kHz
+(1.05 GHz / 21,120). A 96 kHz frame lasts 10,937 core cycles, which covers the
+11 passes (10,560 cycles) of 32 channels. 64 channels at 96 kHz must fit in
+11 passes per frame, which takes six lanes, and six lanes do not fit the cell
+budget (see `Cell budget`_). The testbench's paced run at 96 kHz
+(``test=paced96k``) therefore fails at L = 3 and is listed as open in
+``tb/pending``. L = 7 is excluded unless the program is shortened to 936.
+
+At full load the testbench measures 326.81 cycles per sample
+(``test=workload``, figure ``bench_sample_cycles`` of
+``signoff run signoff/wdf_engine.toml --only lock,design,bench``). That is
+980 lane cycles per sample at three lanes, within the 1,024 of the
+requirements. It lies above 320 because the last pass of each 64-channel frame
+carries a single sample.
 
 The program
 ===========
@@ -148,19 +166,26 @@ Producer                       Latency   Meaning
 =============================  ========  ===================================
 FMA                            5         issued at t, read by an op at t + 5
 Memory read                    4         requested at t, used at t + 4
-Comparator flag                1         pivot search, permutation, flags
+Warm-start read                5         requested at t, used at t + 5
+Comparator flag                1         pivot search and flags
+Row exchange                   2         NR4 or ITER at t, rows used at t + 2
 =============================  ========  ===================================
 
 A memory read is registered in the lane at the end of step t, samples the
 macro at the end of t + 1, reaches the bank output register at the end of
-t + 2 and the lane's capture register at the end of t + 3.
+t + 2 and the lane's capture register at the end of t + 3. The lane decodes
+each step a cycle before it executes it, and the decode reads the subtree
+structure from the warm-start row and addresses rows through the pivot
+permutation. These two therefore get one cycle more than a memory read and a
+flag (``DECODE_LATENCY`` in ``model/wdf_program.py``).
 
 The list scheduler gives each op the length of its longest path to the end of
 the program as its priority. In every step it places the ready op of highest
 priority, the earlier op in program order winning a tie, subject to the
 memory rules of `Memories`_. An evaluation is placed as one unit: its ALIGN
 takes step s and its three FMAs take steps s + 4, s + 5 and s + 9, which must
-all be free. Of the 952 steps, 848 issue an op and 104 issue none.
+all be free. Nothing is placed before step 8 (see `Program length`_). Of the
+960 steps, 848 issue an op and 112 issue none.
 
 Phases in the schedule
 ----------------------
@@ -172,20 +197,21 @@ of each phase in the listing.
 ==================================================  ===================  ========
 Phase                                               Ops                  Steps
 ==================================================  ===================  ========
-Warm-start and state reads, up-sweep                UP1, UP2             0-110
-Newton constants ``M`` and ``N``                    MSET, NSET1, NSET2   37-184
-Port voltages from the warm-start row               VCP                  97-173
-Linear prediction ``c``                             PRD                  86-218
-Newton iteration 0                                  ALIGN to ITER        102-288
-Newton iteration 1                                  ALIGN to ITER        290-443
-Newton iteration 2                                  ALIGN to ITER        445-598
-Newton iteration 3                                  ALIGN to ITER        600-754
-Reflection of the linear ports                      RHI                  259-588
-Incident waves of the nonlinear ports               AN, warm write       751-758
-Reflection ``b = S a``                              RLO                  760-834
-Down-sweep and state writes                         DN1, DN2, DN3        781-934
-Probes and egress beat                              PR1, PR2             928-939
-Drain to T                                          none                 940-951
+Sample taken, no request                            none                 0-7
+Warm-start and state reads, up-sweep                UP1, UP2             8-118
+Newton constants ``M`` and ``N``                    MSET, NSET1, NSET2   12-192
+Port voltages from the warm-start row               VCP                  105-181
+Linear prediction ``c``                             PRD                  94-226
+Newton iteration 0                                  ALIGN to ITER        110-296
+Newton iteration 1                                  ALIGN to ITER        298-451
+Newton iteration 2                                  ALIGN to ITER        453-606
+Newton iteration 3                                  ALIGN to ITER        608-762
+Reflection of the linear ports                      RHI                  267-596
+Incident waves of the nonlinear ports               AN, warm write       759-766
+Reflection ``b = S a``                              RLO                  768-842
+Down-sweep and state writes                         DN1, DN2, DN3        789-942
+Probes and egress beat                              PR1, PR2             936-947
+Drain to T                                          none                 948-959
 ==================================================  ===================  ========
 
 Iterations 1 and 2 take 155 steps from one ITER to the next, and iteration 3
@@ -199,23 +225,23 @@ follow. Iteration 0 is longer because it shares its slots with the constants and
 the prediction. This part of the listing shows the evaluation of port 0 at its
 fixed offsets, and pivot step 1 of iteration 2 filled with off-path ops::
 
-     445 ALIGN port=0
-     449 EVT port=0
-     450 EVG port=0
-     454 EVI port=0
+     453 ALIGN port=0
+     457 EVT port=0
+     458 EVG port=0
+     462 EVI port=0
      ...
-     484 NR4 step=0
-     485 AJ port=0
-     486 RS0 row=0
-     489 MUL step=0 row=1
-     494 UPD step=0 row=1 column=1
-     499 SRCH step=1 row=1
-     500 SRCH step=1 row=2
-     501 SRCH step=1 row=3
-     502 NR1 step=1
-     507 NR2 step=1
-     512 NR3 step=1
-     517 NR4 step=1
+     492 NR4 step=0
+     493 AJ port=0
+     494 RS0 row=0
+     497 MUL step=0 row=1
+     502 UPD step=0 row=1 column=1
+     507 SRCH step=1 row=1
+     508 SRCH step=1 row=2
+     509 SRCH step=1 row=3
+     510 NR1 step=1
+     515 NR2 step=1
+     520 NR3 step=1
+     525 NR4 step=1
 
 Program ROM
 -----------
@@ -225,12 +251,13 @@ a program ROM, ``rtl/wdf_program_rom.sv``, which ``model/gen_program_rom.py``
 generates from the model's schedule together with the package that holds its
 field layout and op codes. The issue-by-issue schedule packs the evaluations,
 the pivot steps and the ops that fill their gaps irregularly, and that packing
-is what brings T to 952 within the bound of 992. Loop counters would need a
+is what brings T to 960 within the bound of 992. Loop counters would need a
 special case for nearly every step to reproduce it. One ROM serves all lanes,
 because the control word travels down the lane row, so its cost does not grow
 with L. And the RTL executes the model's order by construction, which keeps
 every rounding point of the RTL equal to the model's. The ROM is a constant
-case table of 952 words, of which 866 are not zero.
+case table of 960 words, of which 866 are not zero and appear as case items
+(``grep -c "10'd" rtl/wdf_program_rom.sv``).
 
 The control word has 37 bits, least significant field first:
 
@@ -674,7 +701,7 @@ each:
 2. A table read for an evaluation lies at least 8 steps, modulo T, from every
    adaptor-coefficient read, and two evaluations of the same port lie at least
    8 steps apart.
-3. The warm-start read (step 0) and write (step 758) lie at least 8 steps
+3. The warm-start read (step 8) and write (step 766) lie at least 8 steps
    apart modulo T.
 
 Two lanes in one cycle are 1 to L - 1 steps apart. At an odd distance one of
@@ -710,13 +737,18 @@ so all 32 coefficient blocks hold root matrices        there would halve the cir
 Warm-start row holds the four port voltages, not the   Newton starts from the voltages, and the up-sweep recomputes the
 eight root waves                                       linear waves.
 Structure nibbles in the upper half of each            The four words were free, and the structure is read with the
-warm-start row                                         voltages at step 0 at no extra request.
+warm-start row                                         voltages at step 8 at no extra request.
 Flip-flop capture registers per bank in each lane      Rows stay usable after their read, which the packed schedule needs.
 Four fixed levels of eight slots                       Fixed depth makes the sweeps part of one fixed program.
 Register file of 121 words instead of at least 80      See `Register file`_.
 Evaluation at ALIGN, +4, +5, +9, on the 14-cycle       The row passes the bank output register and the lane's capture
 bound instead of one cycle inside it                   register, one cycle more than the plan assumed.
-T = 952 instead of 936                                 The issue-by-issue schedule with one issue port, within 992.
+T = 960 instead of 936                                 The issue-by-issue schedule with one issue port, no request before
+                                                       step 8 and the decode a cycle ahead, within 992.
+Each lane decodes a step a cycle ahead, from its       Decoding the chain register and reading the register file in one
+chain input                                            cycle missed the clock at placement (run record *Decode a cycle
+                                                       ahead, and setup repair at placement*).
+L = 3 instead of 6                                     Six lanes synthesized to 152,805 cells, see `Cell budget`_.
 Offset unclamped, ``c2 = 0`` in the end segments       A clamped offset made Newton crawl back after an overshoot.
 Tiny pivot replaced by +/-2^-20, update applied        Suppressing the update repeated the same failure next iteration.
 A pass also starts when its next sample repeats one    After a short frame a pass cut by a repeated channel would wait
@@ -743,13 +775,15 @@ fakeregfile_128x64     2      8.36 x 33.6         561.8
 Total                  15                         13,353.7
 =====================  =====  ==================  =========
 
-With ``A`` the standard-cell area of the first synthesis, the core area is
-``(A + 13,354 um2) / 0.62``, its height ``H = sqrt(area / 1.5)`` rounded up to
-a whole row of 0.270 um, and its width ``1.5 H`` rounded up to a whole site of
-0.054 um. The plan's estimate of 12,000 um2 of cells would give about 248 x
-165 um. That estimate predates the 121-word register file, so the outline is a
-pending figure until the first synthesis gives ``A``. It is then fixed at RTL
-freeze.
+With ``A`` the standard-cell area of the synthesized netlist, the core must
+hold ``(A + 13,354 um2) / 0.62``. The die is the core with a margin of
+2.16 um all round, and it is the die that is 1.5 times as wide as it is tall.
+The core height is rounded to a whole number of rows of 0.270 um and the die
+width to a whole site of 0.054 um. At L = 3 synthesis gives 12,147 um2 of
+cells, so the core needs 41,131 um2 and comes out at 249.64 x 164.97 um
+(611 rows), in a die of 253.96 x 169.29 um (``floorplan_size.txt`` in the
+reports of run ``place-l3-repair``). The outline is to be fixed at RTL freeze
+and has not been declared yet.
 
 Placement
 ---------
@@ -783,6 +817,11 @@ Signal routing stops at M7. M8 and M9 carry power only, and the M9 straps are
 the block's supply pins. For the IR analysis the macros draw an estimated
 37.5 mW, from the requirements' 2.0 mW per 256x64 or 128x64 macro and 3.5 mW
 per 256x128 or 64x256 macro.
+
+The design has been placed at L = 3 in this floorplan (run
+``place-l3-repair``). With setup repair at placement it meets setup in
+function and shift modes at SS, with ideal clocks before the clock tree. The
+clock tree, routing, GDS and the full sign-off run have not been run yet.
 
 Clocks, modes and scan
 ======================
@@ -818,7 +857,7 @@ registers. An idle lane's gates stay closed for the whole pass and a converged
 lane's for its remaining Newton ops, and the operands of idle lanes and
 evaluators are held. Only the synchronizers, the APB handshake, the queue
 pointers, the scheduler state and the lane control-word registers run ungated.
-The control-word registers hold 37 bits per lane, 222 flops at L = 6. The share of gated
+The control-word registers hold 37 bits per lane, 111 flops at L = 3. The share of gated
 flops, which must be at least 90%, is counted on the first synthesized
 netlist.
 
@@ -838,11 +877,28 @@ Cell budget
 ===========
 
 The plan budgets about 12,000 cells per lane at L = 6 and about 8,000 shared
-cells, near 80,000 synthesized and 88,000 placed. The first synthesis at L = 6
-gives the cells of one lane and of the shared logic separately. The placed
-count of another L is then estimated as ``(shared + L lane) x placed /
-synthesized`` with the ratio of the first placement, and L is set between 3
-and 8 to come nearest 80,000 placed cells, leaving out L = 7 by the program
-length rule above. The register file alone is 121 x 32 = 3,872 flops per lane,
-23,232 at L = 6, so the per-lane figure is expected above the plan's and L
-may come out below 6.
+cells, near 80,000 synthesized and 88,000 placed, and L is set between 3 and 8
+to come nearest 80,000 cells. The first synthesis at L = 6 gave 152,805 cells,
+of which 44,771 were registers (run ``synth-l6``). At L = 3 synthesis gave
+83,529 cells with 25,194 registers (run ``place-l3``), and 82,815 cells after
+the decode moved a cycle ahead (run ``place-l3-repair``, 96,154 cells placed).
+L = 3 comes nearest 80,000 cells, so it is the default of ``LANES`` in
+``rtl/wdf_engine.sv``. What this costs in frame rate is derived in
+`Program length`_.
+
+A Yosys synthesis of one lane alone counts about 24,600 cells:
+
+=========================  ======
+Unit                       Cells
+=========================  ======
+Register file              9,200
+FMA                        5,500
+Align unit                 2,200
+Pivot                      1,300
+Decode                     470
+Rest of the lane           5,900
+=========================  ======
+
+The register file of 121 words is 3,872 flops per lane, and with its three
+read ports it is the largest unit. The plan's 12,000 cells per lane predate
+it (see `Register file`_).

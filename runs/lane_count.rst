@@ -15,7 +15,7 @@ to the value that comes nearest 80,000 cells.
 Lanes     Cells        Registers   Cycles per sample     64 channels up to
 ========  ===========  ==========  ====================  =======================
 6         152,805      44,771      160                   96 kHz
-3         83,529       25,194      320                   51 kHz
+3         83,529       25,194      320                   49.7 kHz
 ========  ===========  ==========  ====================  =======================
 
 The three-lane design placed with a worst slack of -177 ps (run ``place-l3``).

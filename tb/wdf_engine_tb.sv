@@ -15,9 +15,8 @@ module wdf_engine_tb;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real RESET_NS = 100.0;
 
-  // A lone sample reaches the egress port T - 8 core cycles after its ingress transfer: two
-  // cycles into the ingress queue, the pass start, lane 0's egress write at step T - 13 and
-  // two cycles through the egress queue.
+  // A lone sample reaches the egress port T - 3 core cycles after its ingress transfer, as the
+  // interface document gives it.
   localparam int LONE_LATENCY_BEYOND_T = -3;
 
   // script operations
