@@ -32,7 +32,9 @@ if {[llength $clock_gates]} {
 puts "clock gates kept: [llength $clock_gates]"
 
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize
+
+# The inner stages guide eqcheck from the RTL to the netlist and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$design_top.v
 write_register_record $out_dir/registers.tsv

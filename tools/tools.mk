@@ -5,3 +5,4 @@ SYNTHESIS = gatesyn --run-record $(BUILD)/synth/run_record.json tools/synth.tcl
 
 # layout stages: one Tcl script each, OpenROAD commands
 LAYOUT = laypnr -exit
+export LAYOUT_OPTIONS := tools/layout_options.tcl
