@@ -62,5 +62,15 @@ set pin_layer_vertical M5
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Filler cells of every flavour, since each row segment takes the implant of its neighbours.
+# Decaps are left out because their M1 would crowd wires routed before them.
+set filler_masters [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+
+# GDS: the cells' layouts and the layer map of the platform's KLayout technology. The platform
+# has no layout for the SRAM and register-file abstracts, so those cells stay empty.
+set cell_gds [lmap tag $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_ $tag _220121a.gds}]
+set layout_technology $platform_dir/KLayout/asap7.lyt
+set gds_allow_empty {fake.*}
+
 # threads
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]

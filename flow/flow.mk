@@ -10,11 +10,11 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/config.tcl flow/session.tcl
+FLOW_COMMON := flow/config.tcl flow/session.tcl $(LAYOUT_OPTIONS)
 export BUILD_DIR := $(BUILD)
 export THREADS
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-faults FORCE
+.PHONY: synth floorplan place cts route eco final gds check-floorplan check-floorplan-faults FORCE
 
 # The stamp of a stage holds the sums of its inputs and is rewritten only when they change.
 define stamp
@@ -106,6 +106,59 @@ $(BUILD)/reports/placed.png: $(BUILD)/3_3_placed.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/3_3_placed.def IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 
 place: $(BUILD)/3_3_placed.odb $(BUILD)/reports/place_func.txt $(BUILD)/reports/place_shift.txt $(BUILD)/reports/placed.png check-floorplan
+
+# clock trees, with timing repair behind them
+$(STAMPS)/4_1_cts: $(BUILD)/3_3_placed.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl FORCE
+	$(stamp)
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/4_1_cts
+	$(call layout_stage,cts)
+
+cts: $(BUILD)/4_1_cts.odb
+
+# routing: global routes with repair, then detailed routes and fillers
+$(STAMPS)/5_1_global_route: $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/global_route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route
+	$(call layout_stage,global_route)
+
+$(STAMPS)/5_2_route: $(BUILD)/5_1_global_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
+	$(call layout_stage,route)
+
+route: $(BUILD)/5_2_route.odb
+
+# repair on extracted wires and new routes for what it touched
+$(STAMPS)/5_3_eco: $(BUILD)/5_2_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl FORCE
+	$(stamp)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
+	$(call layout_stage,eco)
+
+eco: $(BUILD)/5_3_eco.odb
+
+# final views and a picture of the routed layout
+FINAL := $(BUILD)/final/$(DESIGN)
+
+$(STAMPS)/final: $(BUILD)/5_3_eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
+	$(stamp)
+
+$(FINAL).def $(FINAL).v $(FINAL).lef $(BUILD)/final/layout_files.txt &: $(STAMPS)/final
+	$(call layout_stage,final)
+
+$(BUILD)/reports/routed.png: $(FINAL).def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(LOGS)/image_routed.log 2>&1 || { tail -20 $(LOGS)/image_routed.log; exit 1; }
+
+final: $(FINAL).def $(FINAL).v $(FINAL).lef $(BUILD)/reports/routed.png
+
+# GDS with the platform's layer map and the cells' layouts
+$(FINAL).gds: $(FINAL).def $(BUILD)/final/layout_files.txt flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd files=$(BUILD)/final/layout_files.txt > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+gds: $(FINAL).gds
 
 # floorplan and scan targets on the placed layout, and the same check shown failing on broken copies
 check-floorplan: $(BUILD)/3_3_placed.odb

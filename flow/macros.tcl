@@ -84,6 +84,10 @@ set corridor [expr {ceil(0.5 * 2 * [signal_pins [lindex $table_banks 0]] / $hori
 # core_clk enters the bank row between pairs 1 and 2
 set clock_gap 6.48
 
+# Macros that stand back to back keep two sites apart. Their obstructions fill M1 to M4 over
+# the whole outline and count as wide metal, which needs 72 nm of spacing.
+set macro_gap 0.108
+
 puts [format "channels: bank pair %.2f, table pair %.2f, queue %.2f, warm start %.2f, corridor %.2f, clock gap %.2f um" \
     $bank_pair_channel $table_pair_channel $queue_channel $warm_channel $corridor $clock_gap]
 
@@ -105,13 +109,13 @@ proc put {inst x y orientation rounding} {
 set centre [expr {($core_left + $core_right) / 2}]
 set edge [expr {$centre - $clock_gap / 2}]
 foreach pair {1 0} {
-    lassign [put [lindex $state_banks $pair] [expr {$edge - $bank_width}] $core_bottom R0 down] edge
+    lassign [put [lindex $state_banks $pair] [expr {$edge - $macro_gap - $bank_width}] $core_bottom R0 down] edge
     lassign [put [lindex $coefficient_banks $pair] [expr {$edge - $bank_pair_channel - $bank_width}] $core_bottom MY down] edge
 }
 set row_west $edge
 set edge [expr {$centre + $clock_gap / 2}]
 foreach pair {2 3} {
-    lassign [put [lindex $coefficient_banks $pair] $edge $core_bottom MY up] left edge
+    lassign [put [lindex $coefficient_banks $pair] [expr {$edge + $macro_gap}] $core_bottom MY up] left edge
     lassign [put [lindex $state_banks $pair] [expr {$edge + $bank_pair_channel}] $core_bottom R0 up] left edge
 }
 set row_east $edge
@@ -134,7 +138,7 @@ if {$table_bottom + $table_height > $core_top} {
 }
 
 # warm start against the top edge, back to the east tables, pins towards the lanes
-lassign [put $warm_bank [expr {$east_tables - $warm_width}] [expr {$core_top - $warm_height}] R0 down] warm_left
+lassign [put $warm_bank [expr {$east_tables - $macro_gap - $warm_width}] [expr {$core_top - $warm_height}] R0 down] warm_left
 
 # rows stop short of every macro edge
 set halo_x 1.08

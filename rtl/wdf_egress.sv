@@ -113,14 +113,22 @@ module wdf_egress #(
 
   wdf_clock_gate u_output_gate (
     .clock       (clock),
-    .enable      (load),
+    .enable      (load || reset),
     .scan_enable (scan_en),
     .gated_clock (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
     out_data <= read_data;
-    out_frame <= frame_bits[fetch_pointer[6:0]];
+  end
+
+  // out_frame is a control output, so it has a known value from reset on
+  always_ff @(posedge output_clock) begin
+    if (reset) begin
+      out_frame <= 1'b0;
+    end else begin
+      out_frame <= frame_bits[fetch_pointer[6:0]];
+    end
   end
 
   // out_valid falls as soon as reset is asserted, so no beat leaves on the first reset edge.
