@@ -10,7 +10,11 @@ all run in ``test=circuits``.
 Each row is a failing case worked through the plan, with the fix that the
 design now carries or the reason for none. Rows 1 to 16 were found in the plan
 before design work began, and rows 17 to 20 in later changes to the
-architecture. The fixes are described in the document *Hasparren-WDF engine
+architecture. Rows 21 to 26 come from the review of three later changes: the
+lane count of 3, the program ROM, and the decode a cycle ahead with requests
+from step 8 and T = 960. A row marked open has no fix in the design yet, and a
+row of severity none records what was checked in a change without a fault.
+The fixes are described in the document *Hasparren-WDF engine
 specification*.
 
 .. list-table::
@@ -193,3 +197,81 @@ specification*.
      - The pivot is replaced by 2^-20 with its sign, the update is applied,
        subject to the 2^64 update check, and the non-convergence flag is set.
      - ``test=circuits``
+   * - 21
+     - At L = 3 the paced run at 96 kHz (``test=paced96k``, 64 channels)
+       needs 22 passes, 21,120 cycles, in a frame of 10,937 cycles, so it
+       can never pass. The bench therefore never passes as a whole, and the
+       mutant check, which needs every run to pass with no mutant, is not
+       judged.
+     - serious
+     - Open. At L = 3 the requirements ask for about 1,024/L cycles per
+       sample, which ``test=workload`` measures (980 lane cycles), not for
+       64 channels at 96 kHz. Pacing the run at a rate that three lanes
+       carry, 32 or 33 channels at 96 kHz (11 passes, 10,560 cycles) or
+       64 channels at 48 kHz (21,875 cycles a frame), keeps its backlog
+       check and lets the bench pass.
+     - ``test=paced96k``
+   * - 22
+     - 16 channels paced at 96 kHz (``test=partial16``) take six passes of
+       960 cycles in every frame of 10,937 cycles. The lanes run 53% of the
+       time with 16 of 18 lane slots filled, which is about 48% of the lane
+       activity of ``test=workload`` (passes back to back, 64 of 66 slots).
+       With the idle floor added, the 16-of-64 power cannot come under the
+       40% target. At L = 6 the same run took three passes, about 24%.
+     - serious
+     - Open. At L = 3 full load is 64 channels at 49.7 kHz, so 16 of 64
+       channels is a quarter of its work only at the same frame rate.
+       Pacing ``test=partial16`` at the frame rate of ``test=workload``
+       (22 passes, 21,120 cycles a frame) restores the comparison that the
+       target makes. Otherwise the ratio is a miss to be listed with its
+       figure.
+     - ``test=partial16``, ``test=workload``
+   * - 23
+     - The nine drain steps after the egress write at step 947 protect
+       nothing now that requests start at step 8. With T = 952, the last
+       write of lane 7 reaches its macro at the end of cycle start + 955,
+       and lane 0 of the next pass makes its first request in cycle
+       start + 960. Without the drain the model gives T = 952 and passes
+       its bank checks and the model tests, so each pass spends 8 cycles
+       (0.8%) for nothing. The interface gives the single-sample latency
+       as T - 3, but it is the egress step plus 10 and does not follow T.
+     - minor
+     - Open. Drop the drain from the program length in
+       ``model/wdf_program.py``, regenerate the ROM (T = 952), and give the
+       latency as 957 cycles from the egress step.
+     - model tests, ``test=single``, ``test=workload``
+   * - 24
+     - With T = 960, ``LANES = 7`` builds and runs, as the interface allows,
+       but a frame of 64 channels takes 10 passes, 9,600 cycles. That is
+       150 cycles per sample, 1,050 lane cycles against the 1,024 of the
+       requirements.
+     - minor
+     - Open. The interface document should exclude 7 from the range of
+       ``LANES``, as the specification does, until the program fits 936.
+     - ``test=workload`` (lane cycles per sample)
+   * - 25
+     - Each lane's decoded-field registers (read addresses, operand selects
+       and write controls, 58 flops) and the sequencer's control-word
+       register (38 flops) have no clock gate. The specification lists
+       111 control-word flops as the ungated lane flops at L = 3, while
+       the chain, the sequencer and the decode hold 326. In a pass, an idle
+       lane's read addresses follow the program, so the read multiplexers
+       of its 121-word register file switch in every step although its
+       operands are held.
+     - minor
+     - Open. Gate the decoded-field registers with the lane's sample enable
+       (the first flag or ``active``), which also stills an idle lane's
+       register-file reads, and list the remaining ungated flops in the
+       specification.
+     - ``test=idle``, ``test=partial16``, gated share on the synthesized
+       netlist
+   * - 26
+     - Program ROM instead of nested loop counters. The ROM and its package,
+       regenerated from the model, equal the committed files (866 words not
+       zero, 37 bits). The sequencer sends zero outside a pass and in
+       reset, although its step counter has no reset. A pass started
+       exactly T cycles after the previous one finds the counter past
+       step 959, so the words of two passes never mix.
+     - none
+     - No fault found.
+     - model tests (ROM comparison), every bench run
