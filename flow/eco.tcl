@@ -31,7 +31,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 3 {*}[options_of repair_design]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 2 {*}[options_of hold_repair]
+repair_timing -hold -hold_margin 6 {*}[options_of hold_repair]
 
 # Only new and resized cells move: the others are locked while the placement is made legal.
 set unlocked {}
@@ -60,9 +60,11 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 
-# A repair that touched nothing leaves the routes and the router's report as they were.
+# A repair that touched nothing leaves the routes and the router's report as they were. The
+# router is run again all the same where it left violations, since a new start has cleared
+# the few at the egress queue's pins that it gave up on.
 set drc_report $report_dir/route_drc.rpt
-if {$touched > 0} {
+if {$touched > 0 || [router_violations $drc_report] > 0} {
     set drc_report $report_dir/eco_drc.rpt
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Timing is at the slow
-corner in function mode, from the placement reports, with ideal clocks (no
-clock tree yet). Hold is the worst hold slack of the same report. Overflow and
-DRC count need global and detailed routing, which no run has reached yet.
+corner in function mode, from the flow's own reports: with ideal clocks up to
+placement, with the built tree and wires estimated from the routes after that.
+Hold is the worst hold slack of the same report. None of these figures comes
+from the sign-off command, which has not yet run on a routed layout.
 
 ==========================  ===========  ========  ==========  =========  ========  =====  ===========  =========
 Run                         Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Cells        Area (um2)
@@ -13,6 +14,7 @@ Run                         Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overfl
 ``place-l3``                placement    -177      -8.95       -30        n/a       n/a    95,223       28,313
 ``place-l3-predecode``      placement    -124      -0.63       -30        n/a       n/a    unrecorded   unrecorded
 ``place-l3-repair``         placement    0         0           -30        n/a       n/a    96,154       28,539
+``route-l3-first``          ECO          0         0           6.0        794       0      unrecorded   unrecorded
 ==========================  ===========  ========  ==========  =========  ========  =====  ===========  =========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -26,3 +28,5 @@ Records
   became three (``synth-l6``, ``place-l3``).
 - ``decode_ahead.rst``: the control-word decode moved a cycle ahead and setup
   repair was added at placement (``place-l3-predecode``, ``place-l3-repair``).
+- ``first_route.rst``: the first pass through the clock tree, routing, ECO and
+  GDS (``route-l3-first``).
