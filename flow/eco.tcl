@@ -31,8 +31,10 @@ remove_fillers
 global_route -start_incremental
 repair_electrical -slew_margin 3
 repair_timing -setup -setup_margin 0
-# Sign-off's extraction reads hold about 2 ps lower than this one, so 6 ps here leaves 4 there.
-repair_timing -hold -hold_margin 6 {*}[options_of hold_repair]
+# Sign-off's extraction reads hold about 2 ps lower than this one, and timing of the chip with
+# the block flat reads its inner hold paths 4 to 6 ps worse than the block alone. A margin of
+# 10 ps here leaves about 8 ps at sign-off for that.
+repair_timing -hold -hold_margin 10 {*}[options_of hold_repair]
 
 # Only new and resized cells move: the others are locked while the placement is made legal.
 set unlocked {}
