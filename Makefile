@@ -6,29 +6,52 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
-
-# Checks of every landing, in the order that CI runs them. Each step runs and is timed, and
-# the target fails at the end if any step failed.
 include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/wdf_engine.toml
 SIGNOFF_ONLY ?= lock,design,bench
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)
-CHECK_STEPS := model-tests signoff-sources place check-floorplan early routed targets equivalence fourstate scan-shift
 
-.PHONY: check check-faults model-tests signoff-sources early routed signoff signoff-run
+# Checks of every landing, as CI runs them. The groups run in order. In a group, the lanes
+# (split by commas) run side by side, and the steps of a lane (joined by +) one after another.
+# The first lane of a group takes THREADS and the others CHECK_SIDE_THREADS. Every step runs,
+# with its output in a log of its own that is printed when its group ends, and the target
+# fails at the end if any step failed.
+CHECK_PLAN := place,model-tests+signoff-sources layout,check-floorplan+early \
+	routed,targets+equivalence+fourstate+scan-shift
+CHECK_SIDE_THREADS := 4
+CHECK_LOGS := $(BUILD)/reports/check
+
+.PHONY: check check-faults layout model-tests signoff-sources early routed signoff signoff-run
 
 check:
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(CHECK_LOGS)
 	@: > $(BUILD)/reports/check.txt
-	@failed=""; \
-	for step in $(CHECK_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
-		printf 'check: %-16s %-7s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(BUILD)/reports/check.txt; \
+	@for group in $(CHECK_PLAN); do \
+		threads=$(THREADS); \
+		for lane in $${group//,/ }; do \
+			( for step in $${lane//+/ }; do \
+				start=$$(date +%s); \
+				if $(MAKE) --no-print-directory $$step THREADS=$$threads > $(CHECK_LOGS)/$$step.log 2>&1; then \
+					result=passed; \
+				else \
+					result=FAILED; \
+				fi; \
+				printf 'check: %-16s %-7s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(BUILD)/reports/check.txt; \
+			done ) & \
+			threads=$(CHECK_SIDE_THREADS); \
+		done; \
+		wait; \
+		for step in $${group//[,+]/ }; do \
+			echo "check: output of $$step"; \
+			cat $(CHECK_LOGS)/$$step.log; \
+		done; \
 	done; \
 	cat $(BUILD)/reports/check.txt; \
-	if [ -n "$$failed" ]; then echo "check: failed:$$failed"; exit 1; fi
+	if grep -q FAILED $(BUILD)/reports/check.txt; then echo "check: failed"; exit 1; fi
+
+# the routed layout and the netlists of the ECO stage, for the checks that read them
+layout: gds $(BUILD)/5_3_eco.v $(BUILD)/5_3_eco_functional.v
 
 # The whole sign-off of a build from a clean checkout: the flow to GDS and the hand-off views,
 # the sign-off command with every check, and the project's own scripts for the targets that
@@ -63,12 +86,12 @@ model-tests:
 	python3 -m pytest -q tests/model
 
 signoff-sources:
-	$(SIGNOFF) --only $(SIGNOFF_ONLY)
+	$(SIGNOFF) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_sources
 
 # constraints and taps of the placed design; the best verdict here is SIGNOFF PARTIAL
 early: $(BUILD)/3_3_placed.odb
 	@mkdir -p $(LOGS)
-	$(SIGNOFF) --early $(BUILD)/3_3_placed.def --out $(BUILD)/signoff_early 2>&1 | tee $(LOGS)/early.log; \
+	$(SIGNOFF) -j $(THREADS) --early $(BUILD)/3_3_placed.def --out $(BUILD)/signoff_early 2>&1 | tee $(LOGS)/early.log; \
 		status=$${PIPESTATUS[0]}; \
 		verdict=$$(grep '^SIGNOFF ' $(LOGS)/early.log | tail -n 1); \
 		[[ $$status -eq 0 && $$verdict =~ ^SIGNOFF\ (PARTIAL|OPEN) ]]

@@ -16,11 +16,12 @@ export THREADS
 
 .PHONY: synth floorplan place cts route eco final gds views doc-image check-floorplan check-floorplan-faults FORCE
 
-# The stamp of a stage holds the sums of its inputs and is rewritten only when they change.
+# The stamp of a stage holds the sums of its inputs and is rewritten only when they change. Each
+# make writes its own temporary file, since the checks run several makes side by side.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # run a layout stage with its log
