@@ -9,10 +9,11 @@ arithmetic is given in the document *Hasparren-WDF engine specification*.
 
 The top module has one parameter, ``LANES`` (L), one of 3, 4, 5, 6 and 8,
 and 3 by default. With T = 960, seven lanes would take 150 cycles per sample,
-1,050 lane cycles against the 1,024 that the throughput allows. The engine has 64 channels, 8 root ports of which ports 0 to 3 may
-be nonlinear, 32 coefficient blocks, 32 adaptor sets, 256 table segments per
-port, 32 state slots per channel and at most 4 Newton iterations. Its program
-length T is 960 core cycles.
+1,050 lane cycles against the 1,024 that the throughput allows. The engine
+has 64 channels, 8 root ports of which ports 0 to 3 may be nonlinear, 32
+coefficient blocks, 32 adaptor sets, 256 table segments per port, 32 state
+slots per channel and at most 4 Newton iterations. Its program length T is
+960 core cycles.
 
 Ports
 =====
