@@ -21,6 +21,7 @@ Run                         Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overfl
 ``gate-lanes``              GDS          0         0           6.1        1,867     0      100,412      29,210
 ``gate-two-level``          GDS          0         0           6.1        2,031     0      98,554       28,970
 ``gate-final``              GDS          0         0           6.1        1,146     0      99,130       29,013
+``hold-margin``             GDS          0         0           9.7        1,146     0      101,123      29,130
 ==========================  ===========  ========  ==========  =========  ========  =====  ===========  =========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -46,3 +47,5 @@ Records
   brought the skew back under 60 ps (``gate-final``).
 - ``signoff_final.rst``: the whole sign-off run on ``gate-final``
   (``signoff-final``).
+- ``hold_margin.rst``: hold repaired to 10 ps in the ECO stage leaves 7.7 ps
+  at sign-off for timing of the chip (``hold-margin``, ``signoff-hold``).

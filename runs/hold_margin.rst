@@ -1,0 +1,47 @@
+Hold margin for the chip
+========================
+
+The whole sign-off run on ``gate-final`` read a hold slack of 3.7 ps at FF
+(``signoff-final``). That passes at the block, but the chip times its four
+engines flat with the fabric and the host bridge, and timing of a chip with a
+block flat in it can read the block's inner hold paths 4 to 6 ps worse than
+the block alone. At 3.7 ps such paths would miss at the chip, so the block
+should leave that margin itself.
+
+Change
+------
+
+The ECO stage now repairs hold to 10 ps on its own extraction instead of
+6 ps. Sign-off's extraction reads hold about 2 ps lower than the flow's, so
+this leaves about 8 ps there. Nothing else changed, and the stages up to the
+detailed routes gave the same databases as ``gate-final``, so only the ECO
+stage and those after it ran again (run ``hold-margin``).
+
+Result
+------
+
+The ECO stage found 2,329 endpoints under 10 ps, against 371 under 6 ps, and
+put in 2,392 hold buffers, against 399. It rerouted the 4,822 nets that they
+touched, with no router violation. Setup, the clock tree and the power ratios
+stayed as they were.
+
+===========================================  =============  =============
+Figure                                       gate-final     hold-margin
+===========================================  =============  =============
+Hold at FF, flow's ECO report (ps)           6.1            9.7
+Hold at FF, sign-off (ps)                    3.7            7.7
+Setup at SS, sign-off (ps)                   59.0           59.0
+Hold buffers from the ECO stage              399            2,392
+Standard cells                               99,130         101,123
+Cell area, sign-off (um2)                    15,488         15,605
+Skew at SS / FF (ps)                         44.4 / 29.8    44.3 / 29.8
+Idle, 16 of 64 channels / full load          9.2%, 33.5%    9.2%, 33.5%
+SLVT share                                   9.45%          9.27%
+===========================================  =============  =============
+
+The sign-off figures come from the whole runs ``signoff-final`` and
+``signoff-hold``, and the others from the ECO report, ``make targets`` and
+``make power-ratios`` on each layout. The extra buffers cost 117 um2, and the
+standard cells' power at full load rose from 13.818 to 13.822 mW.
+``signoff-hold`` ended like ``signoff-final``, with SIGNOFF OPEN and the same
+four checks open at ``test=paced96k``.
