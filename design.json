@@ -79,7 +79,8 @@
       "+test=backpressure",
       "+test=frames",
       "+test=paced96k",
-      "+test=circuits"
+      "+test=circuits",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

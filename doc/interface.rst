@@ -161,7 +161,10 @@ cycles with ``apb_pready`` low. An access ends with ``apb_pslverr = 1``, and
 without effect, when its address is unaligned or unmapped, or when the APB
 half sees the core in reset. With ``apb_pslverr = 1`` the read data has no
 meaning. A write to a read-only register is ignored without error. Unused
-register bits read as 0 and ignore writes.
+register bits read as 0 and ignore writes. ``apb_prdata`` and ``apb_pslverr``
+change only on the edge that raises ``apb_pready``, and hold their values
+until the next access ends. An APB reset clears ``apb_pslverr`` and leaves
+``apb_prdata`` as it was.
 
 Registers
 ---------

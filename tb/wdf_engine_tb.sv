@@ -258,6 +258,26 @@ module wdf_engine_tb;
     end
   end
 
+  // APB response held between transfers
+
+  // apb_prdata and apb_pslverr may change only on the edge that raises apb_pready. They are
+  // sampled between edges, and the APB reset, which clears apb_pslverr, is left out until its
+  // synchronizer has released.
+  logic [31:0] held_prdata;
+  logic held_pslverr;
+  bit held_valid = 1'b0;
+
+  always @(negedge apb_clk) begin
+    if (held_valid && apb_rst_n && $realtime > apb_release_at + 4.0 * APB_PERIOD_NS && !apb_pready
+        && (apb_prdata !== held_prdata || apb_pslverr !== held_pslverr)) begin
+      fail($sformatf("apb_prdata %h, apb_pslverr %b changed from %h, %b without apb_pready", apb_prdata,
+                     apb_pslverr, held_prdata, held_pslverr));
+    end
+    held_prdata = apb_prdata;
+    held_pslverr = apb_pslverr;
+    held_valid = monitors_on && apb_rst_n;
+  end
+
   // ingress driver
 
   always @(posedge core_clk) begin
@@ -1312,6 +1332,7 @@ module wdf_engine_tb;
       "backpressure": plan_scenario[0] = "backpressure";
       "frames": plan_scenario[0] = "frames";
       "paced96k": plan_scenario[0] = "rate96k";
+      "edges": plan_scenario[0] = "edges";
       "circuits": begin
         plan_length = 2;
         plan_scenario = '{"circuits", "specials", ""};

@@ -22,6 +22,7 @@ runs=(
   "+test=frames"
   "+test=paced96k"
   "+test=circuits"
+  "+test=edges"
 )
 
 # design files: design.json when it is there, else packages first

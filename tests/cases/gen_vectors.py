@@ -2,6 +2,7 @@
 # Writes the testbench's vector files from the engine and lane models
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -14,6 +15,8 @@ sys.path.insert(0, str(ROOT))
 
 from model import fp32  # noqa: E402
 from model import wdf_engine as engine_model  # noqa: E402
+from model import wdf_lane  # noqa: E402
+from model import wdf_program  # noqa: E402
 from model.wdf_engine import (  # noqa: E402
     CHAN, CTRL, ERROR, ID, NL_COUPLE, NL_GRID, NONCONV0, NONCONV1, PROGRAM, STATUS, TOL, Engine,
     Memory, ReadyPattern, adaptor_location, chan_value, coef_address, estimate, sample_cycles,
@@ -48,6 +51,7 @@ SATURATION_CURRENT = 1e-14
 ALPHA_FORWARD = 0.98
 ALPHA_REVERSE = 0.5
 TOLERANCE = 2.0 ** -15
+INFINITY = 0x7F800000
 
 # A host write started this many core cycles after its pass's SEND reaches the warm-start bank
 # a few cycles before the lanes write their rows. The wait ends halfway between two apb_clk
@@ -56,6 +60,11 @@ TOLERANCE = 2.0 ** -15
 MEETING_WAIT = 772
 MEETING_LEAD = 4
 MEETING_SWEEP = 8
+
+# A host read that waits this long after its pass's SEND, which follows an apb_clk edge, reaches
+# the state banks in steps 16 to 22 of the pass across the sweep of MEETING_SWEEP launches, where
+# the up-sweep uses each bank for two runs of three cycles, eight cycles apart.
+PEEK_WAIT = 25
 
 # probe selects: p gives the voltage of root port p, 32 + s the voltage of slot s's element
 PROBE_SLOT = 32
@@ -470,6 +479,7 @@ class Builder:
         self.loaded_blocks = set()
         self.loaded_sets = set()
         self.physical = True
+        self.problems = []
 
     # APB operations
     def write(self, address, data):
@@ -500,12 +510,13 @@ class Builder:
         self.ready_runs = list(runs)
 
     # traffic
-    def send(self, beats, rewrite=None, peek=()):
+    def send(self, beats, rewrite=None, peek=(), peek_wait=0):
         # beats: (issue cycle, frame bit, e0 value, e1 value), cycles from the SEND. rewrite =
         # (cycles, address) writes the word at address with its own value that many cycles after
         # the SEND, while the pass runs, so the outcome does not depend on the order of the
         # write and the lanes' requests. The words in peek, which no lane writes, are then read
-        # while the pass runs.
+        # while the pass runs, peek_wait cycles later, or written with their own value where an
+        # entry is (address,).
         self.script.append((OP_SEND, 0, 0, len(beats), 0))
         timed = []
         for cycle, frame, e0, e1 in beats:
@@ -517,12 +528,20 @@ class Builder:
         if rewrite is not None:
             cycles, address = rewrite
             self.wait(cycles)
-            data, _ = self.engine.apb_read(address)
-            error = self.engine.apb_write(address, data)
-            self.script.append((OP_WRITE, FLAG_ERROR if error else 0, address, data, 0))
-        for address in peek:
-            self.read(address)
+            self.rewrite(address)
+        if peek_wait:
+            self.wait(peek_wait)
+        for entry in peek:
+            if isinstance(entry, tuple):
+                self.rewrite(*entry)
+            else:
+                self.read(entry)
         self.drain(timed)
+
+    def rewrite(self, address):
+        data, _ = self.engine.apb_read(address)
+        error = self.engine.apb_write(address, data)
+        self.script.append((OP_WRITE, FLAG_ERROR if error else 0, address, data, 0))
 
     def drain(self, timed):
         pending = list(self.engine.queue)
@@ -846,6 +865,181 @@ def scenario_frames(builder):
     final_reads(builder, [0, 2, 3, 6])
 
 
+def trial_pass(builder, beats, tol):
+    # The next pass on a copy of the engine with TOL set: its egress beats and the Newton updates
+    # of the nonlinear ports, in program order.
+    trial = copy.deepcopy(builder.engine)
+    trial.tol = tol
+    updates = []
+
+    def run_sample(memory, regs, chan, channel, e0, e1):
+        lane = wdf_lane.Lane(memory, regs, chan, channel, e0, e1)
+        update = lane.op_vup
+
+        def noted(now, rf, port):
+            if lane.nonlinear(port):
+                updates.append(rf[wdf_program.A + port])
+            update(now, rf, port)
+        lane.op_vup = noted
+        data, nonconv = lane.run()
+        return data & FULL, data >> 32, nonconv
+
+    trial.run_sample = run_sample
+    for _, frame, e0, e1 in beats:
+        trial.accept(f32(e1) << 32 | f32(e0), frame)
+    trial.advance()
+    return trial.egress[len(builder.engine.egress):], updates
+
+
+def reciprocal(pivot, seed):
+    # the lane's two refinements of a pivot's seed
+    error = fp32.fma(fp32.neg(pivot), seed, fp32.ONE)
+    first = fp32.fma(seed, error, seed)
+    error = fp32.fma(fp32.neg(pivot), first, fp32.ONE)
+    return fp32.fma(first, error, first)
+
+
+def seed_sensitive_pivot(last_bit):
+    # The smallest pivot in [1, 2) whose seed entry ends in last_bit and whose refined reciprocal
+    # changes when that bit is inverted. Most pivots lose such a difference in the refinements.
+    for mantissa in range(1 << 23):
+        pivot = 127 << 23 | mantissa
+        seed = fp32.seed(pivot)
+        if (seed >> 15) & 1 == last_bit and reciprocal(pivot, seed) != reciprocal(pivot, seed ^ 1 << 15):
+            return pivot
+    raise SystemExit("no pivot depends on the last bit of its seed")
+
+
+def scenario_edges(builder):
+    # Operands and decisions at their limits, each on every lane: voltages with bits below the
+    # alignment window, infinite voltages, exact zeros, Newton updates at the tolerance and
+    # beyond the update limit, pivots whose reciprocal depends on the last bit of their seed,
+    # and host accesses of three bank groups while passes run.
+    builder.physical = False
+    standard_start(builder)
+    pivots = [seed_sensitive_pivot(1), seed_sensitive_pivot(0)]
+    devices = {0: Conductance(), 1: Junction(SATURATION_CURRENT),
+               2: Conductance(slope=fp32.to_float(pivots[0]) - 1.0, exponent=0),
+               3: Conductance(slope=fp32.to_float(pivots[1]) - 1.0, exponent=0)}
+    builder.devices_setup(devices, {})
+
+    # Port 0 alone with its capacitor in series, and the source. Port 7 is unused, so a probe of
+    # it reads an exact zero.
+    def conductance(warm, probes=(0, PROBE_SLOT + 4)):
+        return Circuit("conductance to ground", {0: (1, 0), 4: (1, 0), 5: (1, 0)},
+                       {4: [Slot(capacitor(10e-9), parallel=False)], 5: [Slot(source0(1000.0))]}, {0},
+                       probes=probes, warm=(warm, 0.0, 0.0, 0.0))
+
+    # Ports 0 and 1 on separate nodes. A source of 1e30 V drives port 0, whose update then
+    # exceeds the limit, while the junction on port 1 converges from its own source.
+    beyond_limit = Circuit("update beyond the limit beside a junction",
+                           {0: (1, 0), 4: (1, 0), 1: (2, 0), 5: (2, 0)},
+                           {4: [Slot(source0(1.0))], 5: [Slot(source1(1000.0))]}, {0, 1},
+                           probes=(1, 0))
+
+    # Ports 2 and 3 on separate nodes, each beside a 1 ohm source, so that S has zero diagonal
+    # and each Jacobian pivot is the slope plus one, the chosen pivot.
+    seeded = Circuit("pivots of chosen value", {2: (1, 0), 4: (1, 0), 3: (2, 0), 5: (2, 0)},
+                     {4: [Slot(source0(1.0), parallel=False)], 5: [Slot(source1(1.0), parallel=False)]},
+                     {2, 3}, probes=(2, PROBE_SLOT + 4))
+
+    # channels and root block of each part
+    groups = {
+        "special": ([8, 9, 10, 47, 48, 49, 50, 51, 52, 60, 61, 62], 0),
+        "tolerance": ([20, 21, 22], 1),
+        "limit": ([24, 25, 26], 2),
+        "pivots": ([28, 29, 30], 3),
+    }
+
+    # Every circuit has single elements on slots 4 and 5, whose coefficients are all 1, so one
+    # adaptor set serves them all.
+    for channel in groups["special"][0]:
+        if channel in (8, 9, 10):
+            circuit = conductance(-2.0 ** -40)
+        elif channel in (47, 48, 49):
+            circuit = conductance(math.inf)
+        elif channel in (50, 51, 52):
+            circuit = conductance(-math.inf)
+        else:
+            circuit = conductance(0.0, probes=(7, 0))
+        builder.circuit(channel, circuit, 0, 0)
+    for channel in groups["tolerance"][0]:
+        builder.circuit(channel, clipper(port=1), 1, 0)
+    for channel in groups["limit"][0]:
+        builder.circuit(channel, beyond_limit, 2, 0)
+    for channel in groups["pivots"][0]:
+        builder.circuit(channel, seeded, 3, 0)
+
+    # words that no lane reads, for host accesses while passes run, the first with a value that
+    # no gamma has
+    spare = table_address(*adaptor_location(31, 4), 3)
+    builder.write(spare, f32(0.75))
+    unused = coef_address(31, 0)
+    builder.write(unused, f32(0.5))
+
+    def activate(name):
+        for channel in builder.engine.active_channels():
+            builder.write(CHAN + 4 * channel, 0)
+        channels, block = groups[name]
+        for channel in channels:
+            circuit, _ = builder.layout[channel]
+            builder.write(CHAN + 4 * channel, circuit.chan(block, 0))
+        return channels
+
+    builder.write(CTRL, 1)
+
+    # Special operands. A voltage of -2^-40 leaves bits only below the alignment window. Infinite
+    # voltages stay, as no update is usable. Channels 60 to 62 probe unused port 7 first, which
+    # reads an exact +0 whatever the sign of the port 0 probe beside it. Channel 47 runs on lane 0
+    # only and must still set its NONCONV bit.
+    channels = activate("special")
+    builder.send(frames_of(channels, 2, sine(0.05, 5000.0)))
+    builder.read(NONCONV0)
+    builder.read(NONCONV1)
+    builder.write(NONCONV0, FULL)
+    builder.write(NONCONV1, FULL)
+
+    # Three equal samples whose first update is one unit above TOL, then equal to TOL, so that
+    # every lane continues, then stops after one iteration.
+    channels = activate("tolerance")
+    for frame, below in enumerate((1, 0)):
+        beats = frames_of(channels, 1, lambda channel, number: (2.5 * (-1) ** number, 0.0), start=frame)
+        _, updates = trial_pass(builder, beats, 0)
+        edge = fp32.magnitude(updates[0]) - below
+        with_edge, _ = trial_pass(builder, beats, edge)
+        beyond, _ = trial_pass(builder, beats, edge + 2 * below - 1)
+        if with_edge == beyond:
+            builder.problems.append(f"{builder.name}: TOL {edge:#010x} decides nothing")
+        builder.write(TOL, edge)
+        builder.send(beats)
+    builder.write(TOL, f32(TOLERANCE))
+
+    # With TOL at infinity no update is slow, and port 0's update beyond the limit must still
+    # keep port 1 iterating.
+    channels = activate("limit")
+    builder.write(TOL, INFINITY)
+    builder.send(frames_of(channels, 1, lambda channel, frame: (1e30, 0.8)))
+
+    # Chosen pivots. Every Newton loop ends after its first update, so each reciprocal reaches the
+    # voltages unrefined. Host accesses run through every pass, which is launched one cycle later
+    # each time: a read of an idle channel's state while the up-sweep reads state bank 1, writes
+    # of an unused coefficient among the lanes' coefficient reads, and reads of a word that no
+    # gamma holds while lane 2 keeps its gammas for the down-sweep.
+    channels = activate("pivots")
+    peek = [state_address(47, 5)] + [spare] * 4 + [(unused,)] * 3 + [spare] * 7
+
+    def swing(channel, frame):
+        phase = 0.9 * frame + 0.4 * channel
+        return 1.5 * math.sin(phase), 1.5 * math.cos(phase)
+
+    for offset in range(MEETING_SWEEP):
+        beats = [(MEETING_LEAD + offset, first, e0, e1)
+                 for _, first, e0, e1 in frames_of(channels, 1, swing, start=offset)]
+        builder.send(beats, peek=peek, peek_wait=PEEK_WAIT)
+    builder.write(TOL, f32(TOLERANCE))
+    final_reads(builder, [8, 47, 50, 60, 20, 24, 28])
+
+
 def scenario_backpressure(builder):
     standard_start(builder)
     devices, _ = standard_devices()
@@ -944,6 +1138,7 @@ SCENARIOS = {
     "rate96k": scenario_rate96k,
     "partial16": scenario_partial16,
     "idle": scenario_idle,
+    "edges": scenario_edges,
 }
 
 
@@ -1038,7 +1233,7 @@ def build(name, lanes, run_sample=None):
     global learned
     final = attempt(name, lanes, learned, run_sample)
     if final is not None:
-        return final
+        return checked(final)
 
     # load whole groups, then leave out again each group that the lanes do not need
     policy = {group: True for group in MINIMAL}
@@ -1052,7 +1247,14 @@ def build(name, lanes, run_sample=None):
             policy, final = trial, result
     learned = policy
     print(f"{name}: whole groups loaded: {[group for group, whole in policy.items() if whole]}")
-    return final
+    return checked(final)
+
+
+def checked(builder):
+    # checks of the scenario itself, judged on the contents that the script loads
+    if builder.problems:
+        raise SystemExit("\n".join(builder.problems))
+    return builder
 
 
 # files
