@@ -329,11 +329,13 @@ specification*.
        no lane pipeline active on any of about 458,000 edges that the gates
        held back.
      - minor
-     - Partly fixed. ``test=frames`` now starts passes at T + d after the
+     - Fixed. ``test=frames`` now starts passes at T + d after the
        previous one for d from 0 to L + 4, compares every beat with the
        model, and fails unless it measures each of those spacings from the
        egress beats. A copy of the RTL whose flight counter's last cycle
-       overrides the reload fails it there and passed the bench before.
-       Open: the assertion that the lanes are quiet should reach their
-       inner pipelines, which is an RTL change.
-     - ``test=frames``
+       overrides the reload fails it there and passed the bench before. The
+       assertions on the edges that the gates hold back now also cover the
+       lanes' operand, multiply-add and align stages, and a copy whose
+       operand valid bit never clears fails them in ``test=single``. That
+       change adds assertions only, and synthesis gives the same netlist.
+     - ``test=frames``, every bench run (assertions)

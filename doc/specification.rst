@@ -917,8 +917,10 @@ lanes keep their state. The program's last word is the egress write at step
 947, so every lane is quiet a dozen cycles before its clock stops. Assertions
 in ``rtl/wdf_engine.sv`` check that on every edge that the lane gates hold
 back, no chain register holds a word or a first bit, nothing is handed over,
-and no lane has a memory request or an egress beat out. A copy whose enable
-leaves out the hand-off cycles fails them in ``test=single``. In a reset the
+no lane has a memory request or an egress beat out, and no operand,
+multiply-add or align stage of a lane holds a valid bit. A copy whose enable
+leaves out the hand-off cycles fails them in ``test=single``, and so does a
+copy whose operand valid bit never clears. In a reset the
 gates are open from the second edge on, so the lanes see at least 100 edges of
 the 105-cycle minimum. In shift mode ``scan_en`` holds every gate open, both
 levels included.

@@ -391,6 +391,18 @@ module wdf_engine #(
     assert property (@(posedge core_clk) disable iff (core_reset) lane_clock_enable || (control[lane] == '0 && !first[lane]));
   end
 
+  // Nor may an operand, multiply-add or align stage of a lane hold a valid bit on such an edge.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_quiet_pipeline
+    assert property (@(posedge core_clk) disable iff (core_reset) lane_clock_enable
+                     || !(g_lane[lane].u_lane.operand_valid
+                          || g_lane[lane].u_lane.u_fma.stage1_valid
+                          || g_lane[lane].u_lane.u_fma.stage2_valid
+                          || g_lane[lane].u_lane.u_fma.stage3_valid
+                          || g_lane[lane].u_lane.u_align.valid_a
+                          || g_lane[lane].u_lane.u_align.valid_b
+                          || g_lane[lane].u_lane.u_align.offset_valid));
+  end
+
   assert property (@(posedge core_clk) disable iff (core_reset) lane_clock_enable || !handoff_valid);
   assert property (@(posedge core_clk) disable iff (core_reset) lane_clock_enable || (coef_request | state_request | table_request | warm_request | egress_valid) == '0);
 
