@@ -27,18 +27,21 @@ File                        Contents
 ``wdf_engine.v``            routed netlist, scan chains and clock tree included
 ``wdf_engine_slow.lib``     timing model at SS (0.63 V, 100 C)
 ``wdf_engine_fast.lib``     timing model at FF
-``wdf_engine_slow.spef``    parasitics of the routed layout for the slow corner
-``wdf_engine_fast.spef``    parasitics for the fast corner
+``wdf_engine_slow.spef``    parasitics of the routed layout, slow corner
+``wdf_engine_fast.spef``    parasitics of the routed layout, fast corner
 ``wdf_engine.sdc``          function-mode constraints, as the block was closed
 ==========================  ===================================================
 
 Each timing model is written in a session of its own with only its corner
-loaded, because with both corners loaded the fast model took the slow
+loaded, because with both corners loaded the fast model can take the slow
 clock-to-output delays, which would hide hold misses at the top. The models
 are written from constraints without ``set_driving_cell``, so the clock port's
-driver is not counted into every arc. The kit's SRAM macros have abstract
-timing and power models only, so every figure that rests on them is an
-estimate.
+driver is not counted into every arc. As a check of the corners, the first
+row of the rising ``core_clk`` to ``out_valid`` table reads 499 to 648 ps in
+the slow model and 291 to 364 ps in the fast one. ASAP7's extraction rules
+hold one model, so both parasitic files come from the same extraction. The
+kit's SRAM macros have abstract timing and power models only, so every
+figure that rests on them is an estimate.
 
 Outline and pins
 ================

@@ -47,5 +47,8 @@ Records
   brought the skew back under 60 ps (``gate-final``).
 - ``signoff_final.rst``: the whole sign-off run on ``gate-final``
   (``signoff-final``).
+- ``mutants_edges.rst``: run ``test=edges`` and an APB response check for the
+  mutants that survived on the frozen RTL (scratch runs without
+  ``test=paced96k``).
 - ``hold_margin.rst``: hold repaired to 10 ps in the ECO stage leaves 7.7 ps
   at sign-off for timing of the chip (``hold-margin``, ``signoff-hold``).
