@@ -43,5 +43,19 @@ The sign-off figures come from the whole runs ``signoff-final`` and
 ``signoff-hold``, and the others from the ECO report, ``make targets`` and
 ``make power-ratios`` on each layout. The extra buffers cost 117 um2, and the
 standard cells' power at full load rose from 13.818 to 13.822 mW.
-``signoff-hold`` ended like ``signoff-final``, with SIGNOFF OPEN and the same
-four checks open at ``test=paced96k``.
+``signoff-hold`` ran with the bench run ``test=edges`` and the pipeline
+assertions in (see ``mutants_edges.rst``), on the same netlist, and ended
+like ``signoff-final``, with SIGNOFF OPEN and the same four checks open at
+``test=paced96k``. Its figures are in ``signoff.csv``.
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 12 pin shapes on M9; VSS over its 12 pin shapes on M9
+   OPEN  gatesim      18 of 20 items passed
+           fail synth/test=paced96k: fails from seed1, seed2, seed3, ones: BENCH FAIL paced96k: backlog grows to 64 samples at frame 2
+           fail final/test=paced96k: (the same)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 89 of the die's 442 windows; --seed draws others
+   SIGNOFF OPEN wdf_engine (not signed off): 24 passed; open: bench, coverage, mutants, gatesim

@@ -52,11 +52,13 @@ Mutants, seed 1            27 of 30, 17 of 20      30 of 30, 19 of 20
 Mutants, seed 2            27 of 30, 16 of 20      29 of 30, 19 of 20
 Coverage, lines            100% of 2,047           100% of 2,047
 Coverage, branches         1,308 of 1,309          100% of 1,309
-Bench, CPU time            22.2 s for 9 runs       22.2 s for 10 runs
+Bench, simulation time     22.3 s for 9 runs       17.2 s for 10 runs
 =========================  ======================  ======================
 
-The bench time is sign-off's figure on the project's configuration, with
-``test=paced96k`` in (run ``signoff-hold``).
+The bench times are sign-off's figure on the project's configuration, with
+``test=paced96k`` in (runs ``signoff-final`` and ``signoff-hold``, on a
+machine loaded differently). In ``signoff-hold`` the new run passes on the
+RTL and on both netlists from all four starts.
 
 Left open
 ---------
