@@ -125,7 +125,8 @@ specification*.
      - minor
      - ``in_ready``, ``out_valid`` and ``apb_pready`` fall as soon as their
        reset is asserted.
-     - ``test=resets``
+     - ``test=resets``, which fails on the planted fault
+       ``tests/faults/ready_in_reset.patch`` (sign-off's faults check)
    * - 13
      - The warm-start macro is one bank outside the rotation. A write at step
        T - 3 meets lane 0's read at step 0 of the next pass.
@@ -133,7 +134,9 @@ specification*.
      - Its read and write lie at least 8 steps apart modulo T (steps 8 and
        766), which the model checks whenever it builds the program. Every
        bank asserts that it never sees two lane requests in one cycle.
-     - bank assertion in every run
+     - bank assertion in every run. With lanes 1 and 2 in lockstep
+       (``tests/faults/lane_lockstep.patch``) it fails ``test=workload``
+       in the coefficient banks (sign-off's faults check).
    * - 14
      - 90% of flops behind gates does not bound idle power, because 2,000
        ungated flops could be a third of the flops clocked at full load.

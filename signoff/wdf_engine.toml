@@ -89,3 +89,12 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# review findings planted in the RTL, each of which a bench run must catch
+[[fault]]
+patch = "tests/faults/lane_lockstep.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/ready_in_reset.patch"
+fails = "bench:run/test=resets,seed=1"
