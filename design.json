@@ -79,6 +79,7 @@
       "+test=backpressure",
       "+test=frames",
       "+test=paced96k",
+      "+test=paced32",
       "+test=circuits",
       "+test=edges"
     ]

@@ -104,7 +104,8 @@ specification*.
      - ``test=workload`` (cycles per sample). ``test=paced96k`` fails at
        L = 3 and is open, because a frame of 64 channels takes 22 passes,
        21,120 cycles against the 10,937 of a 96 kHz frame. Six lanes would
-       pass it but do not fit the cell budget.
+       pass it but do not fit the cell budget. ``test=paced32`` holds the
+       same bound at L = 3 with 32 channels in 11 passes a frame.
    * - 10
      - The west column stacks the ingress queue and two 84 um table banks,
        201.6 um against a die height of about 163 um.
@@ -213,8 +214,10 @@ specification*.
        64 channels at 96 kHz. Pacing the run at a rate that three lanes
        carry, 32 or 33 channels at 96 kHz (11 passes, 10,560 cycles) or
        64 channels at 48 kHz (21,875 cycles a frame), keeps its backlog
-       check and lets the bench pass.
-     - ``test=paced96k``
+       check and lets the bench pass. ``test=paced96k`` stays as it is,
+       and ``test=paced32`` now paces 32 channels at 96 kHz, the tight case
+       that three lanes carry (11 passes, 376 cycles to spare a frame).
+     - ``test=paced96k``, ``test=paced32``
    * - 22
      - 16 channels paced at 96 kHz (``test=partial16``) take six passes of
        960 cycles in every frame of 10,937 cycles. The lanes run 53% of the

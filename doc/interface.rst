@@ -148,7 +148,8 @@ latency (figure ``bench_latency_cycles``, 957, of
 With every pass full, the engine needs T/L cycles per sample, 320 at L = 3.
 A frame of 64 channels takes ``ceil(64/3) = 22`` passes, 21,120 core cycles,
 so 64 channels run at frame rates up to about 49.7 kHz, and 32 channels
-(11 passes, 10,560 cycles) at 96 kHz. 64 channels at 96 kHz need six lanes.
+(11 passes, 10,560 cycles) at 96 kHz, which ``test=paced32`` runs. 64
+channels at 96 kHz need six lanes.
 
 APB
 ===

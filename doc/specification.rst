@@ -137,7 +137,13 @@ core cycles, so 64 channels run at frame rates up to about 49.7 kHz
 11 passes per frame, which takes six lanes, and six lanes do not fit the cell
 budget (see `Cell budget`_). The testbench's paced run at 96 kHz
 (``test=paced96k``) therefore fails at L = 3 and is listed as open in
-``tb/pending``. L = 7 is excluded unless the program is shortened to 936.
+``tb/pending``. The paced run of 32 channels (every other one) at 96 kHz,
+``test=paced32``, checks the tight case that three lanes do carry. The last
+pass of each frame holds two samples and starts as soon as channel 62 is
+queued, and every frame's last beat must leave before the next frame is
+offered. The bench check of ``signoff run`` gives 376 cycles to spare in the
+worst frame (figure ``bench_frame_margin_cycles``) of the 377 that the passes
+leave. L = 7 is excluded unless the program is shortened to 936.
 
 At full load the testbench measures 326.81 cycles per sample
 (``test=workload``, figure ``bench_sample_cycles`` of

@@ -139,6 +139,8 @@ module wdf_engine_tb;
   longint ingress_stall_cycles = 0;
   int frame_starts = 0;
   int frame_backlog [FRAME_DEPTH];
+  int frame_first_beat [FRAME_DEPTH];
+  longint frame_offer_cycle [FRAME_DEPTH];
   int offered_beat = -1;
 
   // out_ready driver
@@ -298,6 +300,8 @@ module wdf_engine_tb;
         offered_beat = in_next;
         if (beats[in_next][64] && frame_starts < FRAME_DEPTH) begin
           frame_backlog[frame_starts] = in_next - egress_count;
+          frame_first_beat[frame_starts] = in_next;
+          frame_offer_cycle[frame_starts] = core_cycle;
           frame_starts = frame_starts + 1;
         end
       end
@@ -1239,6 +1243,27 @@ module wdf_engine_tb;
     end
   endtask
 
+  // every beat of a frame leaves before the next frame's first beat is offered
+  task automatic check_frame_margin();
+    longint margin;
+    longint least;
+    if (egress_count != in_next) begin
+      fail($sformatf("%0d egress beats for %0d ingress beats in a paced run", egress_count, in_next));
+    end
+    least = -1;
+    for (int frame = 1; frame < frame_starts; frame++) begin
+      margin = frame_offer_cycle[frame] - egress_cycle[frame_first_beat[frame] - 1];
+      if (margin <= 0) begin
+        fail($sformatf("the last beat of frame %0d left %0d cycles after frame %0d was offered", frame - 1,
+                       -margin, frame));
+      end
+      if (least < 0 || margin < least) begin
+        least = margin;
+      end
+    end
+    $display("FIGURE frame_margin_cycles %0d", least);
+  endtask
+
   // each lone sample, taken while the engine is empty, leaves after the fixed latency
   task automatic check_single();
     longint latency;
@@ -1332,6 +1357,7 @@ module wdf_engine_tb;
       "backpressure": plan_scenario[0] = "backpressure";
       "frames": plan_scenario[0] = "frames";
       "paced96k": plan_scenario[0] = "rate96k";
+      "paced32": plan_scenario[0] = "rate96k32";
       "edges": plan_scenario[0] = "edges";
       "circuits": begin
         plan_length = 2;
@@ -1367,6 +1393,10 @@ module wdf_engine_tb;
     case (test_name)
       "workload": report_sample_cycles();
       "partial16", "paced96k": check_paced();
+      "paced32": begin
+        check_paced();
+        check_frame_margin();
+      end
       "single": check_single();
       "frames": check_launch_spacing();
       default: ;

@@ -21,6 +21,7 @@ runs=(
   "+test=backpressure"
   "+test=frames"
   "+test=paced96k"
+  "+test=paced32"
   "+test=circuits"
   "+test=edges"
 )

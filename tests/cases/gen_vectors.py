@@ -1090,6 +1090,16 @@ def scenario_rate96k(builder):
     final_reads(builder, [0, 63])
 
 
+def scenario_rate96k32(builder):
+    # Every other channel, so that the channel order has gaps. The last pass of each frame holds
+    # two samples and must start as soon as channel 62 is queued.
+    channels = list(range(0, 64, 2))
+    load_channels(builder, channels)
+    builder.write(CTRL, 1)
+    builder.send(frames_of(channels, 4, sine(2.0, 1000.0), pace=FRAME_CYCLES))
+    final_reads(builder, [0, 62])
+
+
 def scenario_partial16(builder):
     # 16 channels at the full-load frame rate, which is one frame of 64 channels every
     # ceil(64 / L) passes. The window ends three whole frame periods after it opens.
@@ -1136,6 +1146,7 @@ SCENARIOS = {
     "backpressure": scenario_backpressure,
     "fullload": scenario_fullload,
     "rate96k": scenario_rate96k,
+    "rate96k32": scenario_rate96k32,
     "partial16": scenario_partial16,
     "idle": scenario_idle,
     "edges": scenario_edges,
