@@ -119,7 +119,9 @@ specification*.
      - serious
      - Such a pivot gets a defined value and the non-convergence flag is set.
        The handling of its update was revised (row 20).
-     - ``test=circuits``
+     - ``test=circuits``, which holds a channel whose replaced pivot reaches
+       the probes and fails on the planted fault
+       ``tests/faults/pivot_floor.patch`` (sign-off's faults check)
    * - 12
      - ``in_ready`` is high when ``core_rst_n`` is asserted, so with a
        synchronous reset a beat is accepted on the first edge of the reset.
@@ -201,7 +203,12 @@ specification*.
      - serious
      - The pivot is replaced by 2^-20 with its sign, the update is applied,
        subject to the 2^64 update check, and the non-convergence flag is set.
-     - ``test=circuits``
+       No bench circuit gives a negative zero pivot or one between 2^-60 and
+       2^-23, so the sign of the replacement and its threshold are not
+       checked by a run.
+     - ``test=circuits``, where the applied update of a replaced pivot
+       reaches the probes, so that it fails on the planted fault
+       ``tests/faults/pivot_floor.patch`` (sign-off's faults check)
    * - 21
      - At L = 3 the paced run at 96 kHz (``test=paced96k``, 64 channels)
        needs 22 passes, 21,120 cycles, in a frame of 10,937 cycles, so it

@@ -98,3 +98,7 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/ready_in_reset.patch"
 fails = "bench:run/test=resets,seed=1"
+
+[[fault]]
+patch = "tests/faults/pivot_floor.patch"
+fails = "bench:run/test=circuits"

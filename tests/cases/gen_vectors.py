@@ -326,6 +326,16 @@ def series_diodes():
                    {4: [Slot(source0(2.0))]}, {0, 1}, probes=(0, 1))
 
 
+def biased_diodes(bias=100e6):
+    # Series diodes whose middle node is pulled up from e1 through a bias resistor. The bias
+    # moves the diode rows of S by less than their rounding, so from 0 V the second pivot is
+    # zero as in series_diodes, but the residual left in its row is the bias current and not
+    # an exact zero. Each Newton step from 0 V is that residual over the replaced pivot.
+    return Circuit("two series diodes with a biased middle node",
+                   {0: (1, 2), 1: (2, 0), 4: (1, 0), 5: (2, 0)},
+                   {4: [Slot(source0(2.0))], 5: [Slot(source1(bias))]}, {0, 1}, probes=(0, 1))
+
+
 # float64 reference of a circuit, with the same tables, solved to convergence
 
 class Reference:
@@ -669,6 +679,7 @@ def scenario_circuits(builder):
         (2, settle(common_emitter(), devices, couples, 0.9, 5.0), 2, 2),
         (3, settle(worst_case(), devices, couples, 0.0, 5.0), 3, 3),
         (4, series_diodes(), 4, 4),
+        (14, biased_diodes(), 8, 8),
         (5, clipper(series=10.0, farad=1e-6), 5, 5),
         (33, antiparallel(), 1, 1),
         (47, settle(worst_case(0.5), devices, couples, 0.0, 5.0), 6, 6),
@@ -695,6 +706,9 @@ def scenario_circuits(builder):
             return 0.9 + 0.05 * math.sin(0.9 * frame), 5.0
         if channel == 4:
             return (1.5, 1.5, 0.0, 2.5)[frame % 4], 0.0
+        if channel == 14:
+            # from 0 V with e0 at 0, the first update is the bias current over the replaced pivot
+            return (0.0, 1.5, 1.5, -1.0)[frame % 4], 5.0
         if channel in (3, 47, 63):
             # the supply swings through both signs, so that every bit of e1 moves
             supply = 5.0 * math.cos(0.8 * frame + 0.02 * channel)
