@@ -119,8 +119,9 @@ specification*.
      - serious
      - Such a pivot gets a defined value and the non-convergence flag is set.
        The handling of its update was revised (row 20).
-     - ``test=circuits``, which holds a channel whose replaced pivot reaches
-       the probes and fails on the planted fault
+     - ``test=circuits``, which holds two channels (14 and 15, in different
+       lanes) whose replaced pivot reaches the probes, and fails on the
+       planted fault
        ``tests/faults/pivot_floor.patch`` (sign-off's faults check)
    * - 12
      - ``in_ready`` is high when ``core_rst_n`` is asserted, so with a
@@ -207,7 +208,8 @@ specification*.
        2^-23, so the sign of the replacement and its threshold are not
        checked by a run.
      - ``test=circuits``, where the applied update of a replaced pivot
-       reaches the probes, so that it fails on the planted fault
+       reaches the probes in channels 14 and 15, so that it fails on the
+       planted fault
        ``tests/faults/pivot_floor.patch`` (sign-off's faults check)
    * - 21
      - At L = 3 the paced run at 96 kHz (``test=paced96k``, 64 channels)

@@ -680,11 +680,14 @@ def scenario_circuits(builder):
         (3, settle(worst_case(), devices, couples, 0.0, 5.0), 3, 3),
         (4, series_diodes(), 4, 4),
         (14, biased_diodes(), 8, 8),
+        (15, biased_diodes(), 8, 8),
+        (16, clipper(), 0, 0),
         (5, clipper(series=10.0, farad=1e-6), 5, 5),
         (33, antiparallel(), 1, 1),
         (47, settle(worst_case(0.5), devices, couples, 0.0, 5.0), 6, 6),
         (63, settle(worst_case(2.0), devices, couples, 0.0, 5.0), 7, 7),
     ]
+    # Channels 14 to 16 fill a pass of their own, so the channels after them keep their lanes.
     staggered = list(range(8, 14))
     for channel in staggered:
         layout.append((channel, clipper(), 0, 0))
@@ -709,6 +712,8 @@ def scenario_circuits(builder):
         if channel == 14:
             # from 0 V with e0 at 0, the first update is the bias current over the replaced pivot
             return (0.0, 1.5, 1.5, -1.0)[frame % 4], 5.0
+        if channel == 15:
+            return (0.0, -1.0, 0.0, 1.5)[frame % 4], 2.5
         if channel in (3, 47, 63):
             # the supply swings through both signs, so that every bit of e1 moves
             supply = 5.0 * math.cos(0.8 * frame + 0.02 * channel)
