@@ -22,6 +22,7 @@ Run                         Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overfl
 ``gate-two-level``          GDS          0         0           6.1        2,031     0      98,554       28,970
 ``gate-final``              GDS          0         0           6.1        1,146     0      99,130       29,013
 ``hold-margin``             GDS          0         0           9.7        1,146     0      101,123      29,130
+``clean-checkout``          GDS          0         0           9.7        1,146     0      101,123      29,130
 ==========================  ===========  ========  ==========  =========  ========  =====  ===========  =========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -52,3 +53,7 @@ Records
   ``test=paced96k``).
 - ``hold_margin.rst``: hold repaired to 10 ps in the ECO stage leaves 7.7 ps
   at sign-off for timing of the chip (``hold-margin``, ``signoff-hold``).
+- ``signoff_clean.rst``: ``make signoff`` in a fresh clone gives the layout of
+  ``hold-margin`` byte for byte (``clean-checkout``), and the whole sign-off
+  run on it with ``test=paced32``, the biased diode channels and three
+  planted faults (``signoff-clean``).

@@ -1,6 +1,7 @@
 name,figure,value
 wdf_engine,bench_cycles,63360
 wdf_engine,bench_frame_backlog,0
+wdf_engine,bench_frame_margin_cycles,376
 wdf_engine,bench_ingress_stall_cycles,0
 wdf_engine,bench_lanes,3
 wdf_engine,bench_latency_cycles,957
