@@ -204,13 +204,15 @@ specification*.
      - serious
      - The pivot is replaced by 2^-20 with its sign, the update is applied,
        subject to the 2^64 update check, and the non-convergence flag is set.
-       No bench circuit gives a negative zero pivot or one between 2^-60 and
-       2^-23, so the sign of the replacement and its threshold are not
-       checked by a run.
+       Chosen pivots of -2^-69, 2^-61 and 2^-60 in the special-operand
+       channels show the sign of the replacement and its threshold.
      - ``test=circuits``, where the applied update of a replaced pivot
-       reaches the probes in channels 14 and 15, so that it fails on the
-       planted fault
-       ``tests/faults/pivot_floor.patch`` (sign-off's faults check)
+       reaches the probes in channels 14 and 15, and the chosen pivots reach
+       the probes and the flags in channels 11 to 13 of the special
+       operands, so that it fails on the planted faults
+       ``tests/faults/pivot_floor.patch``,
+       ``tests/faults/pivot_sign.patch`` and
+       ``tests/faults/pivot_threshold.patch`` (sign-off's faults check)
    * - 21
      - At L = 3 the paced run at 96 kHz (``test=paced96k``, 64 channels)
        needs 22 passes, 21,120 cycles, in a frame of 10,937 cycles, so it

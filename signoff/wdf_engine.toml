@@ -102,3 +102,11 @@ fails = "bench:run/test=resets,seed=1"
 [[fault]]
 patch = "tests/faults/pivot_floor.patch"
 fails = "bench:run/test=circuits"
+
+[[fault]]
+patch = "tests/faults/pivot_sign.patch"
+fails = "bench:run/test=circuits"
+
+[[fault]]
+patch = "tests/faults/pivot_threshold.patch"
+fails = "bench:run/test=circuits"

@@ -119,13 +119,18 @@ class Junction:
 
 
 class Conductance(Junction):
-    """Plain conductance with the same row in every segment, i = slope x from the segment's start."""
+    """Plain conductance, i = slope x from the segment's start, except in bands of rows that
+    carry their own current and slope."""
 
-    def __init__(self, slope=1.0, base=-128, exponent=-6):
+    def __init__(self, slope=1.0, base=-128, exponent=-6, bands=()):
         super().__init__(0.0, base=base, exponent=exponent)
         self.slope = slope
+        self.bands = bands
 
     def segment(self, row):
+        for rows, current, slope in self.bands:
+            if row in rows:
+                return current, slope, 0.0
         return 0.0, self.slope, 0.0
 
 
@@ -740,8 +745,12 @@ def scenario_specials(builder):
     # pivots NaN, and gets an infinite excitation in its second sample.
     builder.physical = False
     standard_start(builder)
-    devices = {0: Conductance(), 1: Conductance(base=2, exponent=127), 2: Conductance(base=0, exponent=-128),
-               3: Conductance(slope=1.5 * 2.0 ** 127)}
+    # Port 0's rows from 1 V to 1.375 V, which channels 0 to 4 never reach, hold three bands of
+    # constant current and tiny slope for the chosen pivots below.
+    bands = [(range(192, 200), 2.0 ** -22, -2.0 ** -70), (range(200, 208), 2.0 ** -22, 2.0 ** -62),
+             (range(208, 216), 2.0 ** -62, 2.0 ** -61)]
+    devices = {0: Conductance(bands=bands), 1: Conductance(base=2, exponent=127),
+               2: Conductance(base=0, exponent=-128), 3: Conductance(slope=1.5 * 2.0 ** 127)}
     builder.devices_setup(devices, {0: math.nan})
     warm = {0: (0.0, 0.3, 2.0 ** -120, 0.5), 1: (0.0, 0.0, 0.0, 0.0)}
     for channel, voltages in warm.items():
@@ -771,6 +780,30 @@ def scenario_specials(builder):
 
     builder.write(CTRL, 1)
     builder.send(frames_of(channels, 5, excitation))
+    final_reads(builder, channels)
+
+    # Chosen tiny pivots. Port 0 alone on its node has S = 1, so its Jacobian is twice the
+    # table's slope and its residual twice the table's current. The three bands give first
+    # pivots of -2^-69 (replaced by -2^-20), 2^-61 (field 66, replaced by 2^-20) and 2^-60
+    # (field 67, kept), whose updates move the port 0.5 V up, down and down into rows of slope
+    # 1, where it settles on a row start. A replacement of the wrong sign or a threshold one
+    # field off ends on another row or flag. Each round writes start voltages that put every
+    # band on every lane, then reads the flags, which only the replaced pivots set.
+    for channel in channels:
+        builder.write(CHAN + 4 * channel, 0)
+    builder.write(NONCONV0, FULL)
+    alone = Circuit("conductance alone on its node", {0: (1, 0)}, {}, {0}, probes=(0, 0))
+    channels = [11, 12, 13]
+    for channel in channels:
+        builder.circuit(channel, alone, 2, 2)
+    for turn in range(3):
+        for position, channel in enumerate(channels):
+            band = (position + turn) % 3
+            start = 1.0 + 0.125 * band + 0.03 * (turn + 1)
+            builder.write(warm_address(channel, 0), f32(start))
+        builder.send(frames_of(channels, 1, lambda channel, frame: (0.0, 0.0), start=turn))
+        builder.read(NONCONV0)
+        builder.write(NONCONV0, FULL)
     final_reads(builder, channels)
 
 
