@@ -34,7 +34,11 @@ specification*.
      - serious
      - A pass starts only when the free egress entries, less the beats owed
        to passes in flight, cover its samples. Backpressure stops the passes,
-       then fills the ingress queue and drops ``in_ready``.
+       then fills the ingress queue and drops ``in_ready``. At L = 3 with
+       T = 960 every pass has written its egress beats before the next one
+       can start, so the owed beats are zero at each start, and a scheduler
+       without them passed ``test=backpressure``. The term matters only for a
+       program whose egress steps come later than the next pass's start.
      - ``test=backpressure``
    * - 2
      - A lane converges after iteration 1 and its clocks are gated. Its

@@ -55,5 +55,5 @@ Records
   at sign-off for timing of the chip (``hold-margin``, ``signoff-hold``).
 - ``signoff_clean.rst``: ``make signoff`` in a fresh clone gives the layout of
   ``hold-margin`` byte for byte (``clean-checkout``), and the whole sign-off
-  run on it with ``test=paced32``, the biased diode channels and three
+  run on it with ``test=paced32``, the new singular-pivot channels and five
   planted faults (``signoff-clean``).
