@@ -33,6 +33,7 @@ FMA_LATENCY = 5
 # A lane takes its sample at step 0 and makes its first request at step 8, one bank
 # rotation later, so no request has to decode the sample in the cycle it arrives.
 START_STEP = 8
+MAX_LANES = 8
 READ_LATENCY = 4
 FLAG_LATENCY = 1
 # the lane decodes a step one cycle ahead, so what the decode reads must be there a cycle early
@@ -471,9 +472,7 @@ def build():
 def finish(sched):
     last_write = max(mem.t for mem in sched.mems if mem.access == "write")
     last_step = max(max(op.t for op in sched.ops), last_write)
-    # every write of a pass lands before lane 0 of the next pass reads
-    length = max(last_step + 1, last_write + 9)
-    return (length + 7) // 8 * 8
+    return (last_step + 1 + 7) // 8 * 8
 
 
 SCHEDULE = build()
@@ -525,6 +524,11 @@ def check():
                 raise ValueError(f"evaluation at {op.t} is not at its fixed offsets")
     if T % 8 or T > 992:
         raise ValueError(f"program length {T}")
+    # Lane 7's last write reaches its macro a cycle after its step, and must get there before
+    # lane 0 of a pass started T cycles later makes its first request.
+    last_write = max(mem.t for mem in SCHEDULE.mems if mem.access == "write")
+    if last_write + MAX_LANES - 1 >= T + START_STEP:
+        raise ValueError(f"write at {last_write} of lane {MAX_LANES - 1} meets the next pass")
 
 
 check()

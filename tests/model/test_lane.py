@@ -71,6 +71,13 @@ def test_program_rules():
     assert {"ALIGN", "SRCH", "VUP", "DN2", "PR2"} <= kinds
 
 
+def test_next_pass_waits_for_last_write(monkeypatch):
+    # with requests from step 0, lane 7's egress write would meet lane 0 of the next pass
+    monkeypatch.setattr(wdf_program, "START_STEP", 0)
+    with pytest.raises(ValueError, match="meets the next pass"):
+        wdf_program.check()
+
+
 def test_generated_rom_is_current(tmp_path):
     # the committed ROM and package are exactly what the generator writes now
     from pathlib import Path
