@@ -403,6 +403,13 @@ module wdf_engine #(
                           || g_lane[lane].u_lane.u_align.offset_valid));
   end
 
+  // A lane without a sample in the pass keeps its register-file read addresses still
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_still_decode
+    assert property (@(posedge core_clk) disable iff (core_reset)
+                     !(g_lane[lane].u_lane.active || g_lane[lane].u_lane.first_in)
+                     |=> $stable(g_lane[lane].u_lane.read_address));
+  end
+
   assert property (@(posedge core_clk) disable iff (core_reset) lane_clock_enable || !handoff_valid);
   assert property (@(posedge core_clk) disable iff (core_reset) lane_clock_enable || (coef_request | state_request | table_request | warm_request | egress_valid) == '0);
 

@@ -7,6 +7,7 @@
 module wdf_fma (
   input  logic        clock,
   input  logic        reset,
+  input  logic        scan_enable,
   input  logic        operand_valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -280,22 +281,30 @@ module wdf_fma (
   logic stage1_infinite;
   logic stage1_infinite_sign;
 
+  // stage registers load only behind a valid bit
+  logic stage1_clock;
+
+  wdf_clock_gate u_stage1_gate (
+    .clock(clock),
+    .enable(operand_valid),
+    .scan_enable(scan_enable),
+    .gated_clock(stage1_clock)
+  );
+
   // An effective subtraction adds the ones' complement of the addend
-  always_ff @(posedge clock) begin
-    if (operand_valid) begin
-      stage1_product_sum <= product_zero ? 50'd0 : tree_sum;
-      stage1_product_carry <= product_zero ? 43'd0 : tree_carry[49:7];
-      stage1_product_carry_bit5 <= ~product_zero & tree_carry[5];
-      stage1_addend <= addend ^ {74{subtract}};
-      stage1_addend_sticky <= addend_sticky;
-      stage1_subtract <= subtract;
-      stage1_exponent <= exponent_base;
-      stage1_product_sign <= product_sign;
-      stage1_addend_sign <= c[31];
-      stage1_invalid <= invalid;
-      stage1_infinite <= infinite;
-      stage1_infinite_sign <= infinite_sign;
-    end
+  always_ff @(posedge stage1_clock) begin
+    stage1_product_sum <= product_zero ? 50'd0 : tree_sum;
+    stage1_product_carry <= product_zero ? 43'd0 : tree_carry[49:7];
+    stage1_product_carry_bit5 <= ~product_zero & tree_carry[5];
+    stage1_addend <= addend ^ {74{subtract}};
+    stage1_addend_sticky <= addend_sticky;
+    stage1_subtract <= subtract;
+    stage1_exponent <= exponent_base;
+    stage1_product_sign <= product_sign;
+    stage1_addend_sign <= c[31];
+    stage1_invalid <= invalid;
+    stage1_infinite <= infinite;
+    stage1_infinite_sign <= infinite_sign;
   end
 
   // Cycle 2: add and take the magnitude
@@ -338,16 +347,23 @@ module wdf_fma (
   logic stage2_invalid;
   logic stage2_infinite;
 
-  always_ff @(posedge clock) begin
-    if (stage1_valid) begin
-      stage2_magnitude <= magnitude;
-      stage2_sticky <= stage1_addend_sticky;
-      stage2_exponent <= stage1_exponent;
-      stage2_sign <= nonzero_sign;
-      stage2_zero_sign <= stage1_product_sign & stage1_addend_sign;
-      stage2_invalid <= stage1_invalid;
-      stage2_infinite <= stage1_infinite;
-    end
+  logic stage2_clock;
+
+  wdf_clock_gate u_stage2_gate (
+    .clock(clock),
+    .enable(stage1_valid),
+    .scan_enable(scan_enable),
+    .gated_clock(stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
+    stage2_magnitude <= magnitude;
+    stage2_sticky <= stage1_addend_sticky;
+    stage2_exponent <= stage1_exponent;
+    stage2_sign <= nonzero_sign;
+    stage2_zero_sign <= stage1_product_sign & stage1_addend_sign;
+    stage2_invalid <= stage1_invalid;
+    stage2_infinite <= stage1_infinite;
   end
 
   // Cycle 3: count leading zeros, shift by bytes
@@ -381,17 +397,24 @@ module wdf_fma (
   logic stage3_invalid;
   logic stage3_infinite;
 
-  always_ff @(posedge clock) begin
-    if (stage2_valid) begin
-      stage3_window <= coarse[73:42];
-      stage3_fine_shift <= leading_zeros[2:0];
-      stage3_sticky <= stage2_sticky | low_bits_set[leading_zeros[6:3]];
-      stage3_exponent <= normalized_exponent;
-      stage3_zero <= exact_zero;
-      stage3_sign <= exact_zero & ~stage2_infinite ? stage2_zero_sign : stage2_sign;
-      stage3_invalid <= stage2_invalid;
-      stage3_infinite <= stage2_infinite;
-    end
+  logic stage3_clock;
+
+  wdf_clock_gate u_stage3_gate (
+    .clock(clock),
+    .enable(stage2_valid),
+    .scan_enable(scan_enable),
+    .gated_clock(stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
+    stage3_window <= coarse[73:42];
+    stage3_fine_shift <= leading_zeros[2:0];
+    stage3_sticky <= stage2_sticky | low_bits_set[leading_zeros[6:3]];
+    stage3_exponent <= normalized_exponent;
+    stage3_zero <= exact_zero;
+    stage3_sign <= exact_zero & ~stage2_infinite ? stage2_zero_sign : stage2_sign;
+    stage3_invalid <= stage2_invalid;
+    stage3_infinite <= stage2_infinite;
   end
 
   // valid bits

@@ -232,8 +232,21 @@ module wdf_lane
     .write_egress(write_egress_next)
   );
 
-  // decoded fields of the step that executes next cycle
-  always_ff @(posedge clock) begin
+  // Decoded fields of the step that executes next cycle. They load only for a lane with a
+  // sample, so an idle lane's register-file read multiplexers stay still for the whole pass.
+  logic decode_enable;
+  logic decode_clock;
+
+  assign decode_enable = reset || (first_in ? sample_valid : active);
+
+  wdf_clock_gate u_decode_gate (
+    .clock(clock),
+    .enable(decode_enable),
+    .scan_enable(scan_enable),
+    .gated_clock(decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
     if (reset) begin
       issue <= 1'b0;
       write_register <= 1'b0;
@@ -247,7 +260,7 @@ module wdf_lane
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge decode_clock) begin
     read_address <= read_address_next;
     a_source <= a_source_next;
     a_port <= a_port_next;
@@ -395,6 +408,7 @@ module wdf_lane
   wdf_segment_align u_align (
     .clock(clock),
     .reset(reset),
+    .scan_enable(scan_enable),
     .voltage_valid(align),
     .voltage(words[BASE_V | 7'(port)]),
     .grid_exponent(nl_grid[24*port + 16 +: 8]),
@@ -540,6 +554,7 @@ module wdf_lane
   wdf_fma u_fma (
     .clock(clock),
     .reset(reset),
+    .scan_enable(scan_enable),
     .operand_valid(operand_valid),
     .a(operand_a),
     .b(operand_b),

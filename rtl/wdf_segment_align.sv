@@ -6,6 +6,7 @@
 module wdf_segment_align (
   input  logic              clock,
   input  logic              reset,
+  input  logic              scan_enable,
   input  logic              voltage_valid,
   input  logic [31:0]       voltage,
   input  logic signed [7:0] grid_exponent,
@@ -133,16 +134,23 @@ module wdf_segment_align (
   logic pass_through_a;
   logic signed [9:0] exponent_base_a;
 
-  always_ff @(posedge clock) begin
-    if (voltage_valid) begin
-      segment_index <= index;
-      difference_a <= saturate ? saturated_difference : difference;
-      fraction_a <= pass_through ? {significand, 3'd0} : fraction;
-      residual_a <= residual & ~pass_through;
-      negative_a <= negative;
-      pass_through_a <= pass_through;
-      exponent_base_a <= pass_through ? signed'({2'b00, exponent}) : 10'sd149 + 10'(grid_exponent);
-    end
+  logic stage_a_clock;
+
+  wdf_clock_gate u_stage_a_gate (
+    .clock(clock),
+    .enable(voltage_valid),
+    .scan_enable(scan_enable),
+    .gated_clock(stage_a_clock)
+  );
+
+  always_ff @(posedge stage_a_clock) begin
+    segment_index <= index;
+    difference_a <= saturate ? saturated_difference : difference;
+    fraction_a <= pass_through ? {significand, 3'd0} : fraction;
+    residual_a <= residual & ~pass_through;
+    negative_a <= negative;
+    pass_through_a <= pass_through;
+    exponent_base_a <= pass_through ? signed'({2'b00, exponent}) : 10'sd149 + 10'(grid_exponent);
   end
 
   // Cycle A+1: magnitude of the offset in grid units, leading zeros
@@ -187,14 +195,21 @@ module wdf_segment_align (
   logic negative_b;
   logic signed [9:0] exponent_base_b;
 
-  always_ff @(posedge clock) begin
-    if (valid_a) begin
-      magnitude_b <= magnitude;
-      leading_zeros_b <= count_leading_zeros(magnitude);
-      residual_b <= residual_a;
-      negative_b <= offset_negative;
-      exponent_base_b <= exponent_base_a;
-    end
+  logic stage_b_clock;
+
+  wdf_clock_gate u_stage_b_gate (
+    .clock(clock),
+    .enable(valid_a),
+    .scan_enable(scan_enable),
+    .gated_clock(stage_b_clock)
+  );
+
+  always_ff @(posedge stage_b_clock) begin
+    magnitude_b <= magnitude;
+    leading_zeros_b <= count_leading_zeros(magnitude);
+    residual_b <= residual_a;
+    negative_b <= offset_negative;
+    exponent_base_b <= exponent_base_a;
   end
 
   // Cycle A+2: normalize, round, pack
@@ -228,10 +243,17 @@ module wdf_segment_align (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (valid_b) begin
-      offset <= rounded_offset;
-    end
+  logic offset_clock;
+
+  wdf_clock_gate u_offset_gate (
+    .clock(clock),
+    .enable(valid_b),
+    .scan_enable(scan_enable),
+    .gated_clock(offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
+    offset <= rounded_offset;
   end
 
   // valid bits
