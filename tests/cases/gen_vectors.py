@@ -693,9 +693,13 @@ def scenario_circuits(builder):
         (63, settle(worst_case(2.0), devices, couples, 0.0, 5.0), 7, 7),
     ]
     # Channels 14 to 16 fill a pass of their own, so the channels after them keep their lanes.
+    # Channels 8 to 10 give the capacitor voltage as probe 0, on every lane.
     staggered = list(range(8, 14))
     for channel in staggered:
-        layout.append((channel, clipper(), 0, 0))
+        circuit = clipper()
+        if channel < 11:
+            circuit.probes = (PROBE_SLOT + 4, 0)
+        layout.append((channel, circuit, 0, 0))
     for channel, circuit, block, adaptor_set in layout:
         builder.circuit(channel, circuit, block, adaptor_set)
     channels = sorted(channel for channel, *_ in layout)
@@ -745,10 +749,12 @@ def scenario_specials(builder):
     # pivots NaN, and gets an infinite excitation in its second sample.
     builder.physical = False
     standard_start(builder)
-    # Port 0's rows from 1 V to 1.375 V, which channels 0 to 4 never reach, hold three bands of
-    # constant current and tiny slope for the chosen pivots below.
+    # Port 0's rows from 1 V to 1.5 V, which channels 0 to 4 never reach, hold three bands of
+    # constant current and tiny slope for the chosen pivots below, and a fourth for a current that
+    # cancels to its last bits.
     bands = [(range(192, 200), 2.0 ** -22, -2.0 ** -70), (range(200, 208), 2.0 ** -22, 2.0 ** -62),
-             (range(208, 216), 2.0 ** -62, 2.0 ** -61)]
+             (range(208, 216), 2.0 ** -62, 2.0 ** -61),
+             (range(216, 224), -2.0 ** -7 * (1 + 2.0 ** -16 + 2.0 ** -18), 1 + 2.0 ** -18)]
     devices = {0: Conductance(bands=bands), 1: Conductance(base=2, exponent=127),
                2: Conductance(base=0, exponent=-128), 3: Conductance(slope=1.5 * 2.0 ** 127)}
     builder.devices_setup(devices, {0: math.nan})
@@ -804,6 +810,23 @@ def scenario_specials(builder):
         builder.send(frames_of(channels, 1, lambda channel, frame: (0.0, 0.0), start=turn))
         builder.read(NONCONV0)
         builder.write(NONCONV0, FULL)
+
+    # At an offset of 2^-7 + 2^-23 in the fourth band the product x c1 exceeds -c0 by 2^-41, so the
+    # current's leading one lies 34 bits below the product's. TOL equal to the first update lets
+    # every lane converge at once, which a current normalized one bit off would not.
+    start = 1.375 + 2.0 ** -7 + 2.0 ** -23
+    for channel in channels:
+        builder.write(warm_address(channel, 0), f32(start))
+    beats = frames_of(channels, 1, lambda channel, frame: (0.0, 0.0), start=3)
+    _, updates = trial_pass(builder, beats, 0)
+    edge = fp32.magnitude(updates[0])
+    _, first_only = trial_pass(builder, beats, edge)
+    if len(first_only) != len(channels) or len(updates) == len(channels):
+        builder.problems.append(f"{builder.name}: TOL {edge:#010x} does not end the loops after one update")
+    builder.write(TOL, edge)
+    builder.send(beats)
+    builder.read(NONCONV0)
+    builder.write(TOL, f32(TOLERANCE))
     final_reads(builder, channels)
 
 
@@ -858,11 +881,13 @@ def scenario_frames(builder):
         builder.circuit(channel, clipper(), 0, 0)
     builder.write(CHAN + 4 * 6, 0)
 
-    # unmapped and unaligned accesses
+    # unmapped and unaligned accesses, each after one that ends without error
     for address in (0x0018, 0x0028, 0x0060, 0x0200, 0x1FFC, 0xA800, 0xFFFC, 0x0006):
+        builder.read(ID)
         builder.read(address)
-    builder.write(0x0030, FULL)
-    builder.write(0x0102, FULL)
+    for address in (0x0030, 0x0102, 0x2002):
+        builder.read(ID)
+        builder.write(address, FULL)
     builder.read(CHAN + 4 * 6)
     builder.read(coef_address(0, 4))
     builder.read(coef_address(0, 8 * 5 + 4))
@@ -1001,6 +1026,7 @@ def scenario_edges(builder):
         "tolerance": ([20, 21, 22], 1),
         "limit": ([24, 25, 26], 2),
         "pivots": ([28, 29, 30], 3),
+        "saturated": (list(range(32, 41)), 0),
     }
 
     # Every circuit has single elements on slots 4 and 5, whose coefficients are all 1, so one
@@ -1021,6 +1047,9 @@ def scenario_edges(builder):
         builder.circuit(channel, beyond_limit, 2, 0)
     for channel in groups["pivots"][0]:
         builder.circuit(channel, seeded, 3, 0)
+    kinds = (1e7, -1e7, 1.0)
+    for position, channel in enumerate(groups["saturated"][0]):
+        builder.circuit(channel, conductance(kinds[(position + position // 3) % 3]), 0, 0)
 
     # words that no lane reads, for host accesses while passes run, the first with a value that
     # no gamma has
@@ -1067,10 +1096,12 @@ def scenario_edges(builder):
     builder.write(TOL, f32(TOLERANCE))
 
     # With TOL at infinity no update is slow, and port 0's update beyond the limit must still
-    # keep port 1 iterating.
+    # keep port 1 iterating. A host read of another channel's structure meets the pass between the
+    # lanes' warm-start read and write.
     channels = activate("limit")
     builder.write(TOL, INFINITY)
-    builder.send(frames_of(channels, 1, lambda channel, frame: (1e30, 0.8)))
+    builder.send(frames_of(channels, 1, lambda channel, frame: (1e30, 0.8)),
+                 peek=(warm_address(8, 4),), peek_wait=200)
 
     # Chosen pivots. Every Newton loop ends after its first update, so each reciprocal reaches the
     # voltages unrefined. Host accesses run through every pass, which is launched one cycle later
@@ -1088,8 +1119,16 @@ def scenario_edges(builder):
         beats = [(MEETING_LEAD + offset, first, e0, e1)
                  for _, first, e0, e1 in frames_of(channels, 1, swing, start=offset)]
         builder.send(beats, peek=peek, peek_wait=PEEK_WAIT)
+
+    # Port 0's table moved to start at 5 V, with voltages that saturate either way and one below
+    # the table, each on every lane. TOL at infinity keeps the first update, which carries the
+    # offset into the probes.
+    builder.write(NL_GRID, 5)
+    builder.write(TOL, INFINITY)
+    channels = activate("saturated")
+    builder.send(frames_of(channels, 1, sine(0.05, 5000.0)))
     builder.write(TOL, f32(TOLERANCE))
-    final_reads(builder, [8, 47, 50, 60, 20, 24, 28])
+    final_reads(builder, [8, 47, 50, 60, 20, 24, 26, 28])
 
 
 def scenario_backpressure(builder):
@@ -1104,8 +1143,11 @@ def scenario_backpressure(builder):
     builder.write(CTRL, 1)
 
     # Frames of irregular length, the short ones setting SHORT_FRAME, leave frame bits at
-    # irregular places in the egress queue while it is backed up.
-    lengths = [16, 1, 2, 4, 16, 3, 7, 16, 5, 11, 16, 6, 13, 16, 9, 16]
+    # irregular places in the egress queue while it is backed up. The first 128 beats put one
+    # frame bit in each group of eight entries, at a different place each time, so that an entry
+    # and the three entries one address bit away hold different bits.
+    places = [0, 5, 2, 7, 3, 6, 1, 4, 0, 7, 5, 2, 6, 3, 1, 4]
+    lengths = [8 + later - earlier for earlier, later in zip(places, places[1:])] + [16, 1, 16]
     excitation = sine(2.5, 2000.0)
     beats = []
     for frame, length in enumerate(lengths):
@@ -1188,6 +1230,16 @@ def scenario_single(builder):
     builder.write(CTRL, 1)
     builder.send([(k * 1200, 1, 2.0 * math.sin(0.7 * k), 0.0) for k in range(6)])
     final_reads(builder, [37])
+
+    # A lone sample starts its pass only through its last bit, so the lone channel moves through
+    # every group of eight channels, at a different place in each.
+    previous = 37
+    for number, channel in enumerate((5, 12, 20, 27, 42, 51, 60, 63)):
+        builder.write(CHAN + 4 * previous, 0)
+        builder.circuit(channel, clipper(), 0, 0)
+        builder.send([(k * 1200, 1, 1.5 * math.cos(0.9 * k + number), 0.0) for k in range(2)])
+        previous = channel
+    final_reads(builder, [previous])
 
 
 SCENARIOS = {
