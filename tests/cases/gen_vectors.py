@@ -1138,8 +1138,9 @@ def scenario_backpressure(builder):
     channels = list(range(0, 64, 4))
     for channel in channels:
         builder.circuit(channel, clipper(), 0, 0)
-    # out_ready stays low long enough for the egress queue to fill and stop the passes
-    builder.ready([(0, 60_000)] + [(1, 40), (0, 120)] * 100)
+    # out_ready stays low long enough for the egress queue to fill and stop the passes, and again
+    # after the first 40 beats have left
+    builder.ready([(0, 60_000), (1, 40), (0, 20_000)] + [(1, 40), (0, 120)] * 100)
     builder.write(CTRL, 1)
 
     # Frames of irregular length, the short ones setting SHORT_FRAME, leave frame bits at
@@ -1147,7 +1148,14 @@ def scenario_backpressure(builder):
     # frame bit in each group of eight entries, at a different place each time, so that an entry
     # and the three entries one address bit away hold different bits.
     places = [0, 5, 2, 7, 3, 6, 1, 4, 0, 7, 5, 2, 6, 3, 1, 4]
-    lengths = [8 + later - earlier for earlier, later in zip(places, places[1:])] + [16, 1, 16]
+    lengths = [8 + later - earlier for earlier, later in zip(places, places[1:])]
+
+    # In the second pass through the queue, written after the first 40 beats leave, groups 0 to 3
+    # hold frame bits on their upper four entries only. An entry written four places early, or
+    # never, then shows, because the queue is still backed up.
+    upper = [128 + 8 * group + offset for group in range(4) for offset in range(4, 8)]
+    starts = [120 + places[-1]] + upper
+    lengths += [later - earlier for earlier, later in zip(starts, starts[1:])] + [16]
     excitation = sine(2.5, 2000.0)
     beats = []
     for frame, length in enumerate(lengths):
