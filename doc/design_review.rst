@@ -13,7 +13,8 @@ before design work began, and rows 17 to 20 in later changes to the
 architecture. Rows 21 to 26 come from the review of three later changes: the
 lane count of 3, the program ROM, and the decode a cycle ahead with requests
 from step 8 and T = 960. Row 27 was found by the power runs on the routed
-layout, and rows 28 to 31 in the review of the clock gates that answer it. A row marked open has no fix in the design yet, and a
+layout, and rows 28 to 31 in the review of the clock gates that answer it.
+Row 32 records the review of the changes that close rows 23 and 25. A row marked open has no fix in the design yet, and a
 row of severity none records what was checked in a change without a fault.
 The fixes are described in the document *Hasparren-WDF engine
 specification*.
@@ -35,7 +36,7 @@ specification*.
      - A pass starts only when the free egress entries, less the beats owed
        to passes in flight, cover its samples. Backpressure stops the passes,
        then fills the ingress queue and drops ``in_ready``. At L = 3 with
-       T = 960 every pass has written its egress beats before the next one
+       T = 952 every pass has written its egress beats before the next one
        can start, so the owed beats are zero at each start, and a scheduler
        without them passed ``test=backpressure``. The term matters only for a
        program whose egress steps come later than the next pass's start.
@@ -104,10 +105,10 @@ specification*.
      - serious
      - T is bounded by ``1,024 x 64 / (L ceil(64/L))``, 992 at L = 6, and
        the program comes from an issue-by-issue schedule with one issue port.
-       T = 960.
+       T = 952.
      - ``test=workload`` (cycles per sample). ``test=paced96k`` fails at
        L = 3 and is open, because a frame of 64 channels takes 22 passes,
-       21,120 cycles against the 10,937 of a 96 kHz frame. Six lanes would
+       20,944 cycles against the 10,937 of a 96 kHz frame. Six lanes would
        pass it but do not fit the cell budget. ``test=paced32`` holds the
        same bound at L = 3 with 32 channels in 11 passes a frame.
    * - 10
@@ -219,19 +220,19 @@ specification*.
        ``tests/faults/pivot_threshold.patch`` (sign-off's faults check)
    * - 21
      - At L = 3 the paced run at 96 kHz (``test=paced96k``, 64 channels)
-       needs 22 passes, 21,120 cycles, in a frame of 10,937 cycles, so it
+       needs 22 passes, 20,944 cycles, in a frame of 10,937 cycles, so it
        can never pass. The bench therefore never passes as a whole, and the
        mutant check, which needs every run to pass with no mutant, is not
        judged.
      - serious
      - Open. At L = 3 the requirements ask for about 1,024/L cycles per
-       sample, which ``test=workload`` measures (980 lane cycles), not for
+       sample, which ``test=workload`` measures (972 lane cycles), not for
        64 channels at 96 kHz. Pacing the run at a rate that three lanes
-       carry, 32 or 33 channels at 96 kHz (11 passes, 10,560 cycles) or
+       carry, 32 or 33 channels at 96 kHz (11 passes, 10,472 cycles) or
        64 channels at 48 kHz (21,875 cycles a frame), keeps its backlog
        check and lets the bench pass. ``test=paced96k`` stays as it is,
        and ``test=paced32`` now paces 32 channels at 96 kHz, the tight case
-       that three lanes carry (11 passes, 376 cycles to spare a frame).
+       that three lanes carry (11 passes, 456 cycles to spare a frame).
      - ``test=paced96k``, ``test=paced32``
    * - 22
      - 16 channels paced at 96 kHz (``test=partial16``) take six passes of
@@ -241,10 +242,10 @@ specification*.
        With the idle floor added, the 16-of-64 power cannot come under the
        40% target. At L = 6 the same run took three passes, about 24%.
      - serious
-     - Fixed. At L = 3 full load is 64 channels at 49.7 kHz, so 16 of 64
+     - Fixed. At L = 3 full load is 64 channels at 50.1 kHz, so 16 of 64
        channels is a quarter of its work only at the same frame rate.
        ``test=partial16`` is now paced at the frame rate of
-       ``test=workload`` (22 passes, 21,120 cycles a frame), and its power
+       ``test=workload`` (22 passes, 20,944 cycles a frame), and its power
        window spans three whole frame periods. The ratio itself still
        misses (69.9% in run ``ir-macro-grid``), because the clock network
        runs at idle (row 27).
@@ -259,10 +260,13 @@ specification*.
        (0.8%) for nothing. The interface gives the single-sample latency
        as T - 3, but it is the egress step plus 10 and does not follow T.
      - minor
-     - Open. Drop the drain from the program length in
-       ``model/wdf_program.py``, regenerate the ROM (T = 952), and give the
-       latency as 957 cycles from the egress step.
-     - model tests, ``test=single``, ``test=workload``
+     - Fixed. The program ends at the egress write, rounded up to a
+       multiple of 8 (T = 952), and the model's check holds lane 7's last
+       write ahead of the first request of a pass started T cycles later; a
+       model test shows that check failing with requests from step 0. The
+       interface gives the latency as 957 cycles, ten after the egress
+       write, and ``test=single`` checks that figure.
+     - model tests, ``test=single``, ``test=workload``, ``test=frames``
    * - 24
      - With T = 960, ``LANES = 7`` builds and runs, as the interface allows,
        but a frame of 64 channels takes 10 passes, 9,600 cycles. That is
@@ -283,11 +287,17 @@ specification*.
        of its 121-word register file switch in every step although its
        operands are held.
      - minor
-     - Open. Gate the decoded-field registers with the lane's sample enable
-       (the first flag or ``active``), which also stills an idle lane's
-       register-file reads, and list the remaining ungated flops in the
-       specification.
-     - ``test=idle``, ``test=partial16``, gated share on the synthesized
+     - Fixed. The decoded-field registers sit behind a gate that opens in
+       reset and for a lane with a sample (the sample's valid bit with the
+       first bit, then ``active``). Every use of those fields is qualified
+       by the lane's sample, so the held fields of an idle lane act on
+       nothing. An assertion in ``rtl/wdf_engine.sv`` checks that a lane
+       without a sample keeps its read addresses still, and a copy without
+       the gate fails it in ``test=single``. The specification lists the
+       113 flops a lane that still run on the lane clock alone (section
+       Clock gating).
+     - the assertion in every bench run, ``test=idle``,
+       ``test=partial16``, gated share on the synthesized
        netlist
    * - 26
      - Program ROM instead of nested loop counters. The ROM and its package,
@@ -295,7 +305,7 @@ specification*.
        zero, 37 bits). The sequencer sends zero outside a pass and in
        reset, although its step counter has no reset. A pass started
        exactly T cycles after the previous one finds the counter past
-       step 959, so the words of two passes never mix.
+       its last step, so the words of two passes never mix.
      - none
      - No fault found.
      - model tests (ROM comparison), every bench run
@@ -360,3 +370,20 @@ specification*.
        operand valid bit never clears fails them in ``test=single``. That
        change adds assertions only, and synthesis gives the same netlist.
      - ``test=frames``, every bench run (assertions)
+   * - 32
+     - T = 952 without the drain, and gates on the decoded fields and on the
+       multiply-add and align stages. Worked through: a pass started T
+       cycles after the previous one at L = 8, where lane 7's egress write
+       reaches its macro in cycle start + 955 and the next pass makes its
+       first request in start + 960; one channel in two passes T apart,
+       whose state writes (up to step 942) and warm-start write land long
+       before the next pass reads them from step 8; the lane clock's last
+       edge, which now comes four steps after the egress write; and the
+       stage gates, which open on the valid bits that loaded the same
+       registers through enables before. The new gate branches widen the
+       registers' clock arrivals at SS from 44.3 to 50.4 ps, within the
+       60 ps target (run ``stage-gates``).
+     - none
+     - No fault found.
+     - model tests, every bench run (assertions), ``make targets``,
+       equivalence of the routed netlist

@@ -8,7 +8,7 @@ The engine
 The ``wdf_engine`` block solves 64 wave digital filter circuits in IEEE
 binary32, one circuit per channel. For every channel sample it takes two
 excitations from the ingress port and returns two probe voltages on the egress
-port. Every sample runs the same fixed program of T = 960 cycles on one of L
+port. Every sample runs the same fixed program of T = 952 cycles on one of L
 fused multiply-add lanes, so the timing of the engine never depends on the
 data. L is a build parameter between 3 and 8 and is 3, set after the first
 synthesis (see `Cell budget`_). The ports,
@@ -106,11 +106,13 @@ A lane takes its sample at step 0 and makes its first request at step 8, one
 bank rotation later, so no request has to be decoded from the sample in the
 cycle in which it arrives (``START_STEP`` in ``model/wdf_program.py``). The
 last memory request of the program is the egress write at step 947. The
-program leaves nine more steps, so that the last write of lane 7 has landed
-before lane 0 of the next pass makes its first request, which gives 956.
-This is rounded up to a multiple of 8, so T = 960. All figures of this section
+program ends with it, at 948 steps, rounded up to a multiple of 8, so
+T = 952. No drain follows the egress write. In lane 7 that write reaches its
+macro in cycle start + 955, and lane 0 of a pass started T cycles later makes
+its first request in cycle start + 960. ``check()`` in ``model/wdf_program.py``
+keeps that order for any program. All figures of this section
 and of `The program`_ come from ``python3 model/wdf_program.py``, which prints
-the step listing and ends with ``T 960 ops 848 egress step 947``.
+the step listing and ends with ``T 952 ops 848 egress step 947``.
 
 The requirements ask for about 1,024/L cycles per channel sample. At a frame
 rate of 96 kHz the last pass of a frame may start before the next frame
@@ -119,7 +121,7 @@ full. The program therefore has to satisfy
 ``T <= 1024 * 64 / (L * ceil(64/L))``, rounded down to a multiple of 8:
 
 ===  ==========  ==========  ==============
-L    ceil(64/L)  Bound on T  T = 960 fits
+L    ceil(64/L)  Bound on T  T = 952 fits
 ===  ==========  ==========  ==============
 3    22          992         yes
 4    16          1,024       yes
@@ -129,11 +131,11 @@ L    ceil(64/L)  Bound on T  T = 960 fits
 8    8           1,024       yes
 ===  ==========  ==========  ==============
 
-At L = 3 a full pass costs 960/3 = 320 cycles per sample against the 341.3
-of the requirement. A frame of 64 channels takes 22 passes, which is 21,120
-core cycles, so 64 channels run at frame rates up to about 49.7 kHz
-(1.05 GHz / 21,120). A 96 kHz frame lasts 10,937 core cycles, which covers the
-11 passes (10,560 cycles) of 32 channels. 64 channels at 96 kHz must fit in
+At L = 3 a full pass costs 952/3 = 317.3 cycles per sample against the 341.3
+of the requirement. A frame of 64 channels takes 22 passes, which is 20,944
+core cycles, so 64 channels run at frame rates up to about 50.1 kHz
+(1.05 GHz / 20,944). A 96 kHz frame lasts 10,937 core cycles, which covers the
+11 passes (10,472 cycles) of 32 channels. 64 channels at 96 kHz must fit in
 11 passes per frame, which takes six lanes, and six lanes do not fit the cell
 budget (see `Cell budget`_). The testbench's paced run at 96 kHz
 (``test=paced96k``) therefore fails at L = 3 and is listed as open in
@@ -141,16 +143,17 @@ budget (see `Cell budget`_). The testbench's paced run at 96 kHz
 ``test=paced32``, checks the tight case that three lanes do carry. The last
 pass of each frame holds two samples and starts as soon as channel 62 is
 queued, and every frame's last beat must leave before the next frame is
-offered. The bench check of ``signoff run`` gives 376 cycles to spare in the
-worst frame (figure ``bench_frame_margin_cycles``) of the 377 that the passes
+offered. The bench check of the sign-off run ``signoff-stages`` gives 456
+cycles to spare in the
+worst frame (figure ``bench_frame_margin_cycles``) of the 465 that the passes
 leave. L = 7 is excluded unless the program is shortened to 936.
 
-At full load the testbench measures 326.81 cycles per sample
-(``test=workload``, figure ``bench_sample_cycles`` of
-``signoff run signoff/wdf_engine.toml --only lock,design,bench``). That is
-980 lane cycles per sample at three lanes, within the 1,024 of the
-requirements. It lies above 320 because the last pass of each 64-channel frame
-carries a single sample.
+At full load the testbench measures 324.09 cycles per sample
+(``test=workload``, figure ``bench_sample_cycles`` of the sign-off run
+``signoff-stages``). That is
+972 lane cycles per sample at three lanes, within the 1,024 of the
+requirements. It lies above 317.3 because the last pass of each 64-channel
+frame carries a single sample.
 
 The program
 ===========
@@ -191,7 +194,7 @@ priority, the earlier op in program order winning a tie, subject to the
 memory rules of `Memories`_. An evaluation is placed as one unit: its ALIGN
 takes step s and its three FMAs take steps s + 4, s + 5 and s + 9, which must
 all be free. Nothing is placed before step 8 (see `Program length`_). Of the
-960 steps, 848 issue an op and 112 issue none.
+952 steps, 848 issue an op and 104 issue none.
 
 Phases in the schedule
 ----------------------
@@ -217,7 +220,6 @@ Incident waves of the nonlinear ports               AN, warm write       759-766
 Reflection ``b = S a``                              RLO                  768-842
 Down-sweep and state writes                         DN1, DN2, DN3        789-942
 Probes and egress beat                              PR1, PR2             936-947
-Drain to T                                          none                 948-959
 ==================================================  ===================  ========
 
 Iterations 1 and 2 take 155 steps from one ITER to the next, and iteration 3
@@ -257,12 +259,12 @@ a program ROM, ``rtl/wdf_program_rom.sv``, which ``model/gen_program_rom.py``
 generates from the model's schedule together with the package that holds its
 field layout and op codes. The issue-by-issue schedule packs the evaluations,
 the pivot steps and the ops that fill their gaps irregularly, and that packing
-is what brings T to 960 within the bound of 992. Loop counters would need a
+is what brings T to 952 within the bound of 992. Loop counters would need a
 special case for nearly every step to reproduce it. One ROM serves all lanes,
 because the control word travels down the lane row, so its cost does not grow
 with L. And the RTL executes the model's order by construction, which keeps
 every rounding point of the RTL equal to the model's. The ROM is a constant
-case table of 960 words, of which 866 are not zero and appear as case items
+case table of 952 words, of which 866 are not zero and appear as case items
 (``grep -c "10'd" rtl/wdf_program_rom.sv``).
 
 The control word has 37 bits, least significant field first:
@@ -749,7 +751,7 @@ Four fixed levels of eight slots                       Fixed depth makes the swe
 Register file of 121 words instead of at least 80      See `Register file`_.
 Evaluation at ALIGN, +4, +5, +9, on the 14-cycle       The row passes the bank output register and the lane's capture
 bound instead of one cycle inside it                   register, one cycle more than the plan assumed.
-T = 960 instead of 936                                 The issue-by-issue schedule with one issue port, no request before
+T = 952 instead of 936                                 The issue-by-issue schedule with one issue port, no request before
                                                        step 8 and the decode a cycle ahead, within 992.
 Each lane decodes a step a cycle ahead, from its       Decoding the chain register and reading the register file in one
 chain input                                            cycle missed the clock at placement (run record *Decode a cycle
@@ -887,15 +889,24 @@ array and the channel table have one gate each above their per-entry gates,
 opened by a pending side entry and by a write to the table. Below the upper
 level, as in the rest of the core, every register group sits behind its own
 clock-gate wrapper around the kit's integrated gating cell. These groups are
-the register-file words (one gate per word), the capture registers, the lane
-operand and pipeline registers, the sequencer's step counter, the
-channel-table entries, the queue side arrays, the bank output registers and
-the APB request and response registers. Within a pass, an idle lane's group
-gates stay closed for the whole pass and a converged lane's for its remaining
-Newton ops, and the operands of idle lanes and evaluators are held. Only the
-synchronizers, the APB handshake, the queue pointers and the scheduler state
-run ungated. The share of gated flops, which must be at least 90%, is counted
-by ``make targets`` on the final layout.
+the register-file words (one gate per word), the capture registers, the
+lane's decoded fields, its operand registers, each stage of the multiply-add
+and of the align unit (opened by the stage's valid bit), the sequencer's step
+counter, the channel-table entries, the queue side arrays, the bank output
+registers and the APB request and response registers. Within a pass, an idle
+lane's group gates stay closed for the whole pass and a converged lane's for
+its remaining Newton ops, so the operands of idle lanes and evaluators are
+held and an idle lane's register-file read multiplexers stay still.
+
+Under the lane gate, 113 flops of each lane run on the lane clock alone
+(synthesized netlist of run ``stage-gates``). They
+are the control chain (37 bits and the first bit), the valid bits of the
+operand, multiply-add and align stages, the memory request and read-delay
+flags with their bank selects, the result's destination fields as they follow
+the multiply-add, and the sample and convergence flags. The 147 flops without
+any gate are the synchronizers, the APB handshake, the queue pointers and the
+scheduler state. The share of gated flops, which must be at least 90%, is
+counted by ``make targets`` on the final layout.
 
 The lane gates share one enable, ``lane_clock_enable``, a register in the
 scheduler. It is set in reset, because the lanes reset synchronously, and
@@ -920,7 +931,7 @@ T + L + 3   last edge through the lane gates
 At full load the next launch comes in cycle T, so ``busy`` never falls and
 the lane clocks never stop. Between passes and at idle they stop, and the
 lanes keep their state. The program's last word is the egress write at step
-947, so every lane is quiet a dozen cycles before its clock stops. Assertions
+947, so every lane is quiet for its last four steps before its clock stops. Assertions
 in ``rtl/wdf_engine.sv`` check that on every edge that the lane gates hold
 back, no chain register holds a word or a first bit, nothing is handed over,
 no lane has a memory request or an egress beat out, and no operand,
@@ -933,24 +944,29 @@ levels included.
 
 Because the enable comes from a register, its path to the lane gates starts
 at a flop at the registers' insertion delay and ends at a gate that the clock
-reaches about 235 ps earlier. At SS the worst of these paths keeps 348 ps of
-setup slack. The extra level costs one gate delay on the lane branches, and the tree
-builder does not balance it against the ungated sinks, so the registers'
-arrivals spread further. Each macro's clock buffer is hooked to the ungated
+reaches about 235 ps earlier. At SS the worst of these paths kept 348 ps of
+setup slack in run ``gate-final``. The extra level costs one gate delay on
+the lane branches, and the tree builder does not balance it against the
+ungated sinks, so the registers' arrivals spread further. Each macro's clock buffer is hooked to the ungated
 tree after the tree is built, 4 ps ahead of the mean register arrival (a
 15 ps lead gave 64.2 ps of skew with the lane gates in). The target check
 (``make targets``) takes the clock arrivals without derates over every
 register and SRAM clock pin, and gives on the final layout (run
-``gate-final``):
+``stage-gates``):
 
 =========================  ===========  ===========  ========
 Figure                     SS           FF           Target
 =========================  ===========  ===========  ========
-Insertion delay            311.9 ps     175.8 ps     380 ps
-Skew                       44.4 ps      29.8 ps      60 ps
-Insertion with 5% OCV      327.5 ps     184.6 ps     none
-Skew with 5% OCV           89.8 ps      53.3 ps      none
+Insertion delay            312.4 ps     171.5 ps     380 ps
+Skew                       50.4 ps      29.4 ps      60 ps
+Insertion with 5% OCV      328.0 ps     180.1 ps     none
+Skew with 5% OCV           99.5 ps      53.6 ps      none
 =========================  ===========  ===========  ========
+
+The gates on the lanes' stage registers widened the skew at SS from 44.4 ps
+(run ``gate-final``) to 50.4 ps. The earliest registers are now words of a
+lane's register file, below two gates, and the latest are ungated ingress
+flops.
 
 The derated skew is the latest late arrival less the earliest early one,
 with no pessimism removed, and is printed for information. Clock gates' own
@@ -978,7 +994,9 @@ to come nearest 80,000 cells. The first synthesis at L = 6 gave 152,805 cells,
 of which 44,771 were registers (run ``synth-l6``). At L = 3 synthesis gave
 83,529 cells with 25,194 registers (run ``place-l3``), and 82,815 cells after
 the decode moved a cycle ahead (run ``place-l3-repair``, 96,154 cells placed).
-L = 3 comes nearest 80,000 cells, so it is the default of ``LANES`` in
+With the multiply-add and align stages behind clock gates, their load-enable
+multiplexers went, and synthesis gives 81,333 cells (run ``stage-gates``,
+99,314 cells placed after routing). L = 3 comes nearest 80,000 cells, so it is the default of ``LANES`` in
 ``rtl/wdf_engine.sv``. What this costs in frame rate is derived in
 `Program length`_.
 

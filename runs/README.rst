@@ -23,6 +23,7 @@ Run                         Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overfl
 ``gate-final``              GDS          0         0           6.1        1,146     0      99,130       29,013
 ``hold-margin``             GDS          0         0           9.7        1,146     0      101,123      29,130
 ``clean-checkout``          GDS          0         0           9.7        1,146     0      101,123      29,130
+``stage-gates``             GDS          0         0           9.8        3,261     0      99,314       28,943
 ==========================  ===========  ========  ==========  =========  ========  =====  ===========  =========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -57,3 +58,6 @@ Records
   ``hold-margin`` byte for byte (``clean-checkout``), and the whole sign-off
   run on it with ``test=paced32``, the new singular-pivot channels and five
   planted faults (``signoff-clean``).
+- ``stage_gates.rst``: the program without its drain (T = 952) and clock
+  gates on the lanes' decoded fields and on the multiply-add and align
+  stages, 12% less full-load power (``stage-gates``, ``signoff-stages``).

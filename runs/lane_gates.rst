@@ -27,19 +27,19 @@ Power is the standard cells' at TT over the testbench's windows on the routed
 netlist (``make power-ratios``). Layout figures come from ``make targets`` and
 the ECO stage's reports.
 
-=====================================  ===============  ===========  ================
-Figure                                 ir-macro-grid    gate-lanes   gate-two-level
-=====================================  ===============  ===========  ================
-Full load (mW)                         14.04            14.46        13.82
-Idle (mW), ratio                       8.00, 57.0%      1.78, 12.3%  1.19, 8.6%
-16 of 64 channels (mW), ratio          9.81, 69.9%      5.18, 35.8%  4.57, 33.1%
-Flops behind clock gates               91.17%           99.25%       99.40%
-Insertion at SS / FF (ps)              305.9 / 174.7    313.8 / 174.8  318.0 / 170.2
-Skew at SS / FF (ps), target 60        47.4 / 27.0      70.7 / 37.8  61.2 / 34.5
-Setup / hold after the ECO stage (ps)  +21.3 / +5.9     +4.7 / +6.1  +32.6 / +6.1
-Router violations                      0                0            0
-Standard cells                         98,410           100,412      98,554
-=====================================  ===============  ===========  ================
+=====================================  ===============  ==============  ================
+Figure                                 ir-macro-grid    gate-lanes      gate-two-level
+=====================================  ===============  ==============  ================
+Full load (mW)                         14.04            14.46           13.82
+Idle (mW), ratio                       8.00, 57.0%      1.78, 12.3%     1.19, 8.6%
+16 of 64 channels (mW), ratio          9.81, 69.9%      5.18, 35.8%     4.57, 33.1%
+Flops behind clock gates               91.17%           99.25%          99.40%
+Insertion at SS / FF (ps)              305.9 / 174.7    313.8 / 174.8   318.0 / 170.2
+Skew at SS / FF (ps), target 60        47.4 / 27.0      70.7 / 37.8     61.2 / 34.5
+Setup / hold after the ECO stage (ps)  +21.3 / +5.9     +4.7 / +6.1     +32.6 / +6.1
+Router violations                      0                0               0
+Standard cells                         98,410           100,412         98,554
+=====================================  ===============  ==============  ================
 
 The ``ir-macro-grid`` insertion and skew are those of ``route-l3-clean``,
 whose clock tree is the same. Both power targets are met. The lane-gate enable
