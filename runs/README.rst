@@ -24,6 +24,7 @@ Run                         Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overfl
 ``hold-margin``             GDS          0         0           9.7        1,146     0      101,123      29,130
 ``clean-checkout``          GDS          0         0           9.7        1,146     0      101,123      29,130
 ``stage-gates``             GDS          0         0           9.8        3,261     0      99,314       28,943
+``stage-gates-clean``       GDS          0         0           9.8        3,261     0      99,314       28,943
 ==========================  ===========  ========  ==========  =========  ========  =====  ===========  =========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -60,4 +61,8 @@ Records
   planted faults (``signoff-clean``).
 - ``stage_gates.rst``: the program without its drain (T = 952) and clock
   gates on the lanes' decoded fields and on the multiply-add and align
-  stages, 12% less full-load power (``stage-gates``, ``signoff-stages``).
+  stages, 12% less full-load power (``stage-gates``, ``signoff-stages``),
+  and ``make signoff`` in a fresh clone of it (``stage-gates-clean``).
+- ``mutants_seeds.rst``: new stimulus for the survivors of the default and
+  seeded mutant draws on the gated lane stages (scratch runs without
+  ``test=paced96k``).

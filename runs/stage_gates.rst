@@ -77,3 +77,12 @@ passed. The cause of the rise was not traced. Sign-off's mean
 either. The equivalence proof of the
 routed netlist, the scan shift through all 16 chains and the four-state run
 after reset passed on this layout.
+
+``make signoff`` in a fresh clone of the commit with these records, and with
+the new bench stimulus of ``mutants_seeds.rst``, took 59 minutes (run
+``stage-gates-clean``). It gave the synthesized netlist and the final DEF of
+``stage-gates`` byte for byte, and the same target, power and timing figures.
+Its sign-off run ended with SIGNOFF OPEN, 26 checks passed (the record check
+among them, against ``signoff.csv``), faults 5 of 5 and gate-level runs 20 of
+22, the two misses being ``test=paced96k``. The project's scripts (targets,
+power ratios, equivalence, scan shift, four-state run) all passed.
