@@ -20,6 +20,8 @@ repair_design -case_ports
 # setup repair on the placed wires, before the tree; the clock-tree stage repairs again
 repair_timing -setup -setup_margin 10
 
+# the room of the global placement
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
