@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import fractions
 import math
 import random
 import sys
@@ -65,6 +66,11 @@ MEETING_SWEEP = 8
 # the state banks in steps 16 to 22 of the pass across the sweep of MEETING_SWEEP launches, where
 # the up-sweep uses each bank for two runs of three cycles, eight cycles apart.
 PEEK_WAIT = 25
+
+# A host read that waits this long after its pass's SEND reaches the warm-start bank in the
+# down-sweep, after the lanes' warm-start writes at step 766 and before they sweep slot 4 from
+# step 823.
+DOWN_SWEEP_WAIT = 800
 
 # probe selects: p gives the voltage of root port p, 32 + s the voltage of slot s's element
 PROBE_SLOT = 32
@@ -755,8 +761,15 @@ def scenario_specials(builder):
     bands = [(range(192, 200), 2.0 ** -22, -2.0 ** -70), (range(200, 208), 2.0 ** -22, 2.0 ** -62),
              (range(208, 216), 2.0 ** -62, 2.0 ** -61),
              (range(216, 224), -2.0 ** -7 * (1 + 2.0 ** -16 + 2.0 ** -18), 1 + 2.0 ** -18)]
+    cancelling = [cancelling_row(depth) for depth in CANCEL_DEPTHS]
+    bands += [(range(CANCEL_ROW + number, CANCEL_ROW + number + 1), c0, c1)
+              for number, (_, c0, c1) in enumerate(cancelling)]
+    # Port 3's rows from 1.125 V and from 1.25 V have slopes of 2^-126 and -2^-126, for the zero
+    # pivots below.
+    zero_bands = [(range(200, 208), 2.0 ** -20, 2.0 ** -126), (range(208, 216), 2.0 ** -20, -2.0 ** -126)]
     devices = {0: Conductance(bands=bands), 1: Conductance(base=2, exponent=127),
-               2: Conductance(base=0, exponent=-128), 3: Conductance(slope=1.5 * 2.0 ** 127)}
+               2: Conductance(base=0, exponent=-128),
+               3: Conductance(slope=1.5 * 2.0 ** 127, bands=zero_bands)}
     builder.devices_setup(devices, {0: math.nan})
     warm = {0: (0.0, 0.3, 2.0 ** -120, 0.5), 1: (0.0, 0.0, 0.0, 0.0)}
     for channel, voltages in warm.items():
@@ -826,6 +839,51 @@ def scenario_specials(builder):
     builder.write(TOL, edge)
     builder.send(beats)
     builder.read(NONCONV0)
+    builder.write(TOL, f32(TOLERANCE))
+    final_reads(builder, channels)
+
+    # Currents that cancel to other depths, so that the leading one of the current lands in every
+    # byte of the multiply-add's window, on every lane. Each row gets a pass of its own, with the
+    # grid moved so that the row starts at 0 V and the offset is the port voltage with all its 24
+    # bits. The slope of 2^60 makes the current the largest term of the probe, and TOL at
+    # infinity keeps the first evaluation there.
+    builder.write(TOL, INFINITY)
+    for number, (depth, (offset, c0, c1)) in enumerate(zip(CANCEL_DEPTHS, cancelling)):
+        if cancelled_bits(offset, c0, c1) != depth:
+            builder.problems.append(f"{builder.name}: row {CANCEL_ROW + number} cancels"
+                                    f" {cancelled_bits(offset, c0, c1)} bits, not {depth}")
+        builder.write(NL_GRID, (-6 & 0xFF) << 16 | (-(CANCEL_ROW + number) & 0xFFFF))
+        for channel in channels:
+            builder.write(warm_address(channel, 0), f32(offset))
+        builder.send(frames_of(channels, 1, lambda channel, frame: (0.0, 0.0), start=4 + number))
+    builder.write(NL_GRID, devices[0].grid_word())
+
+    # Zero pivots of both signs. Ports 2 and 3 are paired, each alone on its node, so that the
+    # last pivot is 2 g3 (1 - k2 k3) with k2 k3 = 1.09375. On port 3's rows of slope 2^-126 it
+    # underflows to -0, and on those of slope -2^-126 to +0. The replacement of +/-2^-20 then
+    # sets the sign of port 3's update of 0.1875 V, which TOL at infinity keeps in the probes.
+    # Two rounds put both signs on every lane.
+    for channel in channels:
+        builder.write(CHAN + 4 * channel, 0)
+    builder.write(NL_COUPLE + 8, f32(1.25))
+    builder.write(NL_COUPLE + 12, f32(0.875))
+    paired = Circuit("paired conductances, each alone on its node", {2: (1, 0), 3: (2, 0)}, {}, {2, 3},
+                     pair23=True, probes=(3, 2), warm=(0.0, 0.0, 0.5, 0.0))
+    channels = [20, 21, 22]
+    for channel in channels:
+        builder.circuit(channel, paired, 3, 2)
+    for turn in range(2):
+        signs = [(position + turn) % 2 for position in range(len(channels))]
+        for channel, negative in zip(channels, signs):
+            builder.write(warm_address(channel, 3), f32(1.14 if negative else 1.27))
+        beats = frames_of(channels, 1, lambda channel, frame: (0.0, 0.0), start=turn)
+        last = [pivot for _, step, pivot in chosen_pivots(builder, beats) if step == 3]
+        if last != [fp32.NEG_ZERO if negative else fp32.ZERO for negative in signs]:
+            builder.problems.append(f"{builder.name}: last pivots {[hex(pivot) for pivot in last]}"
+                                    f" are not the zeros chosen")
+        builder.send(beats)
+        builder.read(NONCONV0)
+        builder.write(NONCONV0, FULL)
     builder.write(TOL, f32(TOLERANCE))
     final_reads(builder, channels)
 
@@ -987,6 +1045,89 @@ def seed_sensitive_pivot(last_bit):
     raise SystemExit("no pivot depends on the last bit of its seed")
 
 
+def chosen_pivots(builder, beats):
+    # The pivots that SRCH chooses in the next pass, before any replacement, as (channel, step,
+    # pivot) in program order.
+    trial = copy.deepcopy(builder.engine)
+    pivots = []
+
+    def run_sample(memory, regs, chan, channel, e0, e1):
+        lane = wdf_lane.Lane(memory, regs, chan, channel, e0, e1)
+        search = lane.op_srch
+
+        def noted(now, rf, step, row):
+            if row == 3:
+                value = rf[wdf_program.J + 4 * lane.physical(step - 1, row) + step]
+                best = lane.best
+                if row == step or fp32.mag_compare(value, best[0]) > 0:
+                    best = (value, row)
+                pivots.append((channel, step, best[0]))
+            search(now, rf, step=step, row=row)
+        lane.op_srch = noted
+        data, nonconv = lane.run()
+        return data & FULL, data >> 32, nonconv
+
+    trial.run_sample = run_sample
+    for _, frame, e0, e1 in beats:
+        trial.accept(f32(e1) << 32 | f32(e0), frame)
+    trial.advance()
+    return pivots
+
+
+# Rows of port 0 whose current c0 + x c1 cancels a chosen number of leading bits of the product
+# x c1, with x in [2^-7, 2^-6) and c1 in [2^60, 2^61), both with 24 significant bits and a product
+# of significands of 48 bits. A negative depth puts c0 that many bits above the product instead,
+# and None cancels every bit.
+CANCEL_ROW = 240
+CANCEL_SLOPE = 60
+CANCEL_OFFSET = -30
+CANCEL_DEPTHS = (-21, -13, -5, 1, 8, 16, 23, 24, 40, 47, None)
+
+
+def cancelling_row(depth):
+    # (x, c0, c1) as floats. A residual of 24 bits or more is left by c0 alone. A shorter one
+    # needs x c1 to end in it, and x is the residual times the inverse of c1 modulo 2^24. The
+    # exact zero takes c1 = 2^60 and an even x.
+    width = 1 << 24
+    offset = 0xB504F3
+    slope = 0xC90FDB
+    if depth is None:
+        offset -= 1
+        slope = width >> 1
+    while depth is not None and depth >= 24:
+        inverse = pow(slope, -1, width)
+        residuals = range(1 << (47 - depth), 1 << (48 - depth))
+        offset = next((residual * inverse % width for residual in residuals
+                       if residual * inverse % width * slope >> 47), 0)
+        if offset >> 23:
+            break
+        slope += 2
+    product = offset * slope
+    if depth is None or depth >= 24:
+        current = -(product >> 24)
+    elif depth > 0:
+        current = -((product - (1 << (47 - depth))) >> 24)
+    else:
+        current = (product >> 24) << -depth
+    scale = CANCEL_OFFSET + CANCEL_SLOPE - 23
+    return (math.ldexp(offset, CANCEL_OFFSET), math.ldexp(current, scale + 24),
+            math.ldexp(slope, CANCEL_SLOPE - 23))
+
+
+def leading_exponent(value):
+    # floor(log2 |value|) of a nonzero binary fraction
+    return abs(value.numerator).bit_length() - value.denominator.bit_length()
+
+
+def cancelled_bits(x, c0, c1):
+    # leading bits of x c1 that c0 cancels, from the FP32 operands, or None for an exact zero
+    product = fractions.Fraction(fp32.to_float(f32(x))) * fractions.Fraction(fp32.to_float(f32(c1)))
+    total = product + fractions.Fraction(fp32.to_float(f32(c0)))
+    if total == 0:
+        return None
+    return leading_exponent(product) - leading_exponent(total)
+
+
 def scenario_edges(builder):
     # Operands and decisions at their limits, each on every lane: voltages with bits below the
     # alignment window, infinite voltages, exact zeros, Newton updates at the tolerance and
@@ -1095,6 +1236,19 @@ def scenario_edges(builder):
         builder.send(beats)
     builder.write(TOL, f32(TOLERANCE))
 
+    # Host reads of channel 8's structure word in the down-sweep, with channel 8 itself on lane 0
+    # and clippers behind it, first on lanes 1 and 2 and then on lane 1 alone. Slot 4 of channel 8
+    # is a series adaptor and that of a clipper a parallel one, so a lane that took the read data
+    # as its own row would sweep slot 4 of its clipper as a series adaptor.
+    for channels in ([8, 21, 22], [8, 22]):
+        for channel in builder.engine.active_channels():
+            builder.write(CHAN + 4 * channel, 0)
+        for channel in channels:
+            circuit, _ = builder.layout[channel]
+            builder.write(CHAN + 4 * channel, circuit.chan(0 if channel == 8 else 1, 0))
+        builder.send(frames_of(channels, 1, sine(2.0, 3000.0)), peek=(warm_address(8, 4),),
+                     peek_wait=DOWN_SWEEP_WAIT)
+
     # With TOL at infinity no update is slow, and port 0's update beyond the limit must still
     # keep port 1 iterating. A host read of another channel's structure meets the pass between the
     # lanes' warm-start read and write.
@@ -1131,35 +1285,40 @@ def scenario_edges(builder):
     final_reads(builder, [8, 47, 50, 60, 20, 24, 26, 28])
 
 
+def odd_ones(value):
+    return bin(value).count("1") % 2
+
+
 def scenario_backpressure(builder):
     standard_start(builder)
     devices, _ = standard_devices()
     builder.devices_setup({0: devices[0]}, {})
-    channels = list(range(0, 64, 4))
+    channels = list(range(0, 64, 20))
     for channel in channels:
         builder.circuit(channel, clipper(), 0, 0)
-    # out_ready stays low long enough for the egress queue to fill and stop the passes, and again
-    # after the first 40 beats have left
-    builder.ready([(0, 60_000), (1, 40), (0, 20_000)] + [(1, 40), (0, 120)] * 100)
+
+    # out_ready stays low until the first 128 beats have filled the egress queue and stopped the
+    # passes. Then two beats leave every T cycles, so that the passes write the next 128 entries
+    # while the queue stays backed up, and the rest leaves in bursts.
+    length = builder.program_length
+    builder.ready([(0, 52 * length)] + [(1, 2), (0, length - 2)] * 72 + [(1, 40), (0, 120)] * 20)
     builder.write(CTRL, 1)
 
-    # Frames of irregular length, the short ones setting SHORT_FRAME, leave frame bits at
-    # irregular places in the egress queue while it is backed up. The first 128 beats put one
-    # frame bit in each group of eight entries, at a different place each time, so that an entry
-    # and the three entries one address bit away hold different bits.
-    places = [0, 5, 2, 7, 3, 6, 1, 4, 0, 7, 5, 2, 6, 3, 1, 4]
-    lengths = [8 + later - earlier for earlier, later in zip(places, places[1:])]
-
-    # In the second pass through the queue, written after the first 40 beats leave, groups 0 to 3
-    # hold frame bits on their upper four entries only. An entry written four places early, or
-    # never, then shows, because the queue is still backed up.
-    upper = [128 + 8 * group + offset for group in range(4) for offset in range(4, 8)]
-    starts = [120 + places[-1]] + upper
-    lengths += [later - earlier for earlier, later in zip(starts, starts[1:])] + [16]
+    # Frames of irregular length, the short ones setting SHORT_FRAME, put frame bits at chosen
+    # entries of the egress side array. In the first 128 beats each group of eight entries holds
+    # them on entries 0, 3 and 6, or on 1, 4 and 7 where the group number has an odd number of
+    # ones, so that every pointer bit is seen at both values. In the next 128 they mark the
+    # entries whose pointer has an odd number of ones, and two entries one pointer bit apart never
+    # hold the same bit. An entry written in place of its neighbour then shows in every group and
+    # for every pointer bit.
+    starts = [8 * group + offset for group in range(16)
+              for offset in ((1, 4, 7) if odd_ones(group) else (0, 3, 6))]
+    starts += [128 + entry for entry in range(128) if odd_ones(entry)]
+    lengths = [later - earlier for earlier, later in zip(starts, starts[1:])] + [len(channels)]
     excitation = sine(2.5, 2000.0)
     beats = []
-    for frame, length in enumerate(lengths):
-        beats += frames_of(channels[:length], 1, excitation, start=frame)
+    for frame, count in enumerate(lengths):
+        beats += frames_of(channels[:count], 1, excitation, start=frame)
     builder.send(beats)
     final_reads(builder, channels[:2])
 
