@@ -210,7 +210,9 @@ specification*.
      - The pivot is replaced by 2^-20 with its sign, the update is applied,
        subject to the 2^64 update check, and the non-convergence flag is set.
        Chosen pivots of -2^-69, 2^-61 and 2^-60 in the special-operand
-       channels show the sign of the replacement and its threshold.
+       channels show the sign of the replacement and its threshold, and
+       last pivots of exactly -0 and +0 in channels 20 to 22, on every lane,
+       show the sign taken from a zero.
      - ``test=circuits``, where the applied update of a replaced pivot
        reaches the probes in channels 14 and 15, and the chosen pivots reach
        the probes and the flags in channels 11 to 13 of the special

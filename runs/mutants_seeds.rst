@@ -62,3 +62,62 @@ not on a proof.
   cycle early, which no specified APB read can time.
 
 The bench's runs took 23.6 s in sign-off's bench check with the new stimulus.
+
+Stimulus for the weak kills
+---------------------------
+
+Two of the kills above rested on one operand pattern each, the egress
+frame-bit stimulus reached every comparator only for groups 0 to 3 with
+pointer bit 2 at 0, and no run had a pivot of -0. The bench got stimulus for
+each, and each was seen to fail on a scratch copy of the RTL with a fault
+planted by hand, while the committed vectors of before passed on the same copy
+where the table says so.
+
+=================================  ==========================================  ====================================
+Stimulus                           Fault planted                               Result
+=================================  ==========================================  ====================================
+Special operands, channels 20      a -0 pivot replaced by +2^-20               ``test=circuits`` fails at beat 71;
+to 22: ports 2 and 3 paired, each                                              the old vectors pass
+alone on its node, so that the
+last pivot underflows to -0 or
++0, both signs on every lane       a -0 pivot not taken as singular            fails at beat 71
+Special operands: rows of port 0   the count loses bit 3 for counts 72 and 73  fails at beat 64; the old vectors
+whose current cancels 1, 8, 16,                                                pass
+23, 24, 40 or 47 bits, cancels
+to zero, or stands 5, 13 or 21     the count loses bit 1 for counts 66 and 67  fails at beat 61; the old vectors
+bits above the product                                                         pass
+``test=edges``: a host read of a   lane 2's warm-start capture enable stuck    fails at beat 32, with seeds 1 to 4
+warm-start row in the down-sweep,  at 1
+after the lanes' writes
+``test=backpressure``: frame bits  group 13, entry 5, pointer bit 2 stuck      fails at beat 237; the old vectors
+on entries one pointer bit apart   at 0                                        pass
+in every group, in a first lap
+and in a second with the queue     group 10, entry 6, pointer bit 0 inverted   fails at beat 86; the old vectors
+backed up                                                                      pass
+=================================  ==========================================  ====================================
+
+The leading-zero rows move the table grid so that each starts at 0 V and the
+offset keeps its 24 bits, with a slope near 2^60 that makes the current the
+largest term of the probe. The count now reaches every byte of its window on
+every lane, where it stopped at 61 before. The generator checks that the model
+chooses exactly -0 and +0 as the last pivots and that each row cancels the
+bits it names. The new ``test=backpressure`` uses four channels instead of
+16.
+
+What stays weak: a replay of single-bit comparator faults of the egress frame
+bits over a traced run still misses 232 of 1,351 (913 before), most of them a
+pointer bit stuck at 1 on an entry that has that bit set, which shows only if
+a third lap overwrites the lower neighbour before the older entry is read. The
+exact-zero cancellation reaches the zero path but cannot show a wrong count,
+because the result is forced to zero. The replay and a copy of the multiply-add
+window used to aim the rows were scratch scripts and are not in the
+repository.
+
+With the new stimulus the bench's runs take 30.5 s together, against 28.0 s
+before when timed back to back on the same loaded machine, and simulate
+1,031,173 core cycles against 975,680.
+The coverage and mutant checks on the scratch copy without ``test=paced96k``
+read 100% of 2,041 lines and 1,297 branches, and caught 30 of 30 and 18 of 20
+(default draw), 30 of 30 and 19 of 20 (``--seed 1``) and 29 of 30 and 19 of
+20 (``--seed 2``), with the same five survivors as above. Those runs are not a
+verdict.
