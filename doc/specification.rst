@@ -854,6 +854,14 @@ every 2.16 um, M6 and M7 every 5.4 um) up to the core's M8. The drop is then
 of M7 and an eighth of M5 and M6 over the macros, which is what signals
 crossing them give up.
 
+The horizontal layers carry about one and a half times the demand of the
+vertical ones, because the data flows from west to east, and most of it in
+the middle of the lane row is short wiring among the lanes' register files,
+capture registers and multiply-adds. Every cell is therefore placed with one
+site of room on each side, which raises the placed utilization from about 59%
+to 69% of the free area and keeps the global routes within a few tracks of
+their derated capacity (run record *Global-route congestion*).
+
 The design at L = 3 has been placed, routed and streamed in this floorplan,
 and the whole sign-off has run on it. The runs' records give the figures, and
 the README's table of targets names the run behind each.

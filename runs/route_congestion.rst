@@ -65,9 +65,10 @@ flow's ECO report at SS. The placer's own congestion aims (``place-grt-capacity`
 packed them elsewhere, and the overflow rose. A site of padding beside every
 cell raised the placed utilization from 58.5% to 68.6% of the free area, with
 the placer's target density raised to 0.69 to match, and left every gcell of
-the middle box a few tracks more. Padding only in global placement let the
-legalizer close the gaps again and gave a clock tree that missed the 60 ps skew
-at SS. Pulling cells out of the table pair channels pushed them back into the
+the middle box a few tracks more. With the padding in global placement alone
+the clock tree came out with 68.1 ps of skew at SS, over the 60 ps target, so
+the detailed placement keeps the same room. Why that tree was worse was not
+traced. Pulling cells out of the table pair channels pushed them back into the
 middle of the lane row.
 
 ``route-padding`` became the flow (``flow/global_place.tcl``,
@@ -111,10 +112,32 @@ The ``apb_clk`` tree that sign-off read 48 ps later than before passes a clock
 gate and reaches its 92 sinks at 157 to 170 ps, with 13 ps of skew. Its
 ports have 5 ns budgets, so this costs nothing.
 
+Sign-off
+--------
+
+The whole sign-off run on ``route-padding`` (``signoff-padding``, figures in
+``signoff.csv``) ended like ``signoff-stages``, with the bench, gate-level
+simulation, coverage and mutants open at ``test=paced96k`` alone::
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  gatesim      20 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       5 of 5 items passed
+   SIGNOFF OPEN wdf_engine (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+Setup at SS went from +61.2 to +51.4 ps (the worst path runs from lane 2's
+operand register into the multiply-add's first stage), hold at FF from
++7.0 to +7.2 ps, and the static drop stayed at 0.93% on VDD and 1.11% on VSS. The
+idle and 16-channel power ratios of ``make power-ratios`` are 9.6% and 33.4%
+(10.1% and 33.7% before), and the equivalence proof, the scan shift through all
+16 chains and the four-state run after reset passed on this layout.
+
 What was not done
 -----------------
 
 The overflow is lower but not zero. The global router reports none of its
 edges short of physical tracks, and detailed routing of ``route-padding``
-ended clean, so routing went ahead with it. The sign-off run on this layout is
-``signoff-padding`` (``signoff.csv``).
+ended clean, so routing went ahead with it. The 466 tracks left on M6 over
+table bank 2 come from lane 2 logic in the east table pair's channel, and
+emptying that channel made the middle worse (``table-channels``).
