@@ -133,6 +133,13 @@ idle and 16-channel power ratios of ``make power-ratios`` are 9.6% and 33.4%
 (10.1% and 33.7% before), and the equivalence proof, the scan shift through all
 16 chains and the four-state run after reset passed on this layout.
 
+``make signoff`` in a fresh clone of the commit that records this run
+(``route-padding-clean``) rebuilt the same final DEF byte for byte in 55
+minutes. Its sign-off run ended with SIGNOFF OPEN at ``test=paced96k`` alone,
+with all 25 of the record check's figures within 2% of ``signoff.csv``, and
+every other step of ``make signoff`` passed. CI in a clean clone took 24
+minutes and gave the same final DEF.
+
 What was not done
 -----------------
 
