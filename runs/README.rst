@@ -76,5 +76,4 @@ Records
 - ``route_congestion.rst``: the global-route overflow traced to short nets
   among the densest lane cells, and a site of padding beside every cell that
   took it from 3,261 to 886 tracks (``route-padding``, ``signoff-padding``,
-  ``route-padding-clean``),
-  with the runs that did not help.
+  ``route-padding-clean``), with the runs that did not help.
