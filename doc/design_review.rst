@@ -235,7 +235,9 @@ specification*.
        check and lets the bench pass. ``test=paced96k`` stays as it is,
        and ``test=paced32`` now paces 32 channels at 96 kHz, the tight case
        that three lanes carry (11 passes, 456 cycles to spare a frame).
-     - ``test=paced96k``, ``test=paced32``
+       CI runs the coverage and mutant checks on a copy of the sources
+       without ``test=paced96k`` (``make mutants``), which is not a verdict.
+     - ``test=paced96k``, ``test=paced32``, ``make mutants``
    * - 22
      - 16 channels paced at 96 kHz (``test=partial16``) take six passes of
        960 cycles in every frame of 10,937 cycles. The lanes run 53% of the

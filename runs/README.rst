@@ -72,7 +72,7 @@ Records
   and ``make signoff`` in a fresh clone of it (``stage-gates-clean``).
 - ``mutants_seeds.rst``: new stimulus for the survivors of the default and
   seeded mutant draws on the gated lane stages (scratch runs without
-  ``test=paced96k``).
+  ``test=paced96k``), and the same check as a CI step (``mutants-ci``).
 - ``route_congestion.rst``: the global-route overflow traced to short nets
   among the densest lane cells, and a site of padding beside every cell that
   took it from 3,261 to 886 tracks (``route-padding``, ``signoff-padding``,

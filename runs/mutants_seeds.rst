@@ -121,3 +121,28 @@ read 100% of 2,041 lines and 1,297 branches, and caught 30 of 30 and 18 of 20
 (default draw), 30 of 30 and 19 of 20 (``--seed 1``) and 29 of 30 and 19 of
 20 (``--seed 2``), with the same five survivors as above. Those runs are not a
 verdict.
+
+Mutants in CI
+-------------
+
+The scratch copy is now a make target. ``make mutants`` copies the tracked
+sources into the build folder, takes ``+test=paced96k`` out of the bench's
+runs (it stops if that run is missing), empties the pending list and runs the
+sign-off command's coverage and mutant checks there, with the default draw.
+CI runs it beside the routed checks. The target fails on any failing check,
+so a failing bench run, coverage under 90% or too few catches stops a
+landing. It is still not the verdict of the project's configuration, which
+leaves both checks unjudged while ``test=paced96k`` fails.
+
+The first run (``mutants-ci``, on the bench of this record) gave the figures
+of the scratch runs above::
+
+    PASS  coverage     3 of 3 items passed, 38 s
+    PASS  mutants      2 of 2 items passed, 366 s
+            note: survivor 100 (control): rtl/wdf_lane.sv:76: bit 0 of a constant inverted in 'if (reset) begin', in the logic of g_lane[1].u_lane.first_out
+            note: survivor 107 (control): rtl/wdf_bank_group.sv:127: u_state_banks.bank_slot[1].macro_write stuck at 0 in '!macro_write', in the logic of u_state_banks.bank_slot[1].read_issued
+
+That was with 8 threads. With the 4 threads that CI gives it, and other runs
+on the machine, the target took 8 minutes 39 seconds, which fits beside the
+routed checks (19 minutes in the last CI run). Given a run name that the
+bench does not have, the target stops before the sign-off command runs.
