@@ -32,17 +32,23 @@ Run                      Stage         WNS (ps)    TNS (ns)    Hold (ps)   Overf
 ``route-padding``        GDS           0           0           7.9         886       0    100,371     29,025
 ``table-channels``       GDS           0           0           9.9         1,989     0    98,725      29,002
 ``route-padding-clean``  GDS           0           0           7.9         886       0    100,371     29,025
+``synth-lanes``          synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  146,280     unrecorded
+``synth-file81``         synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  133,467     unrecorded
+``synth-file81-ports2``  synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  128,814     unrecorded
 =======================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
 included); the area is the placed cells' and macros' area from the placement
-report, except for ``synth-l6``, whose figure is the synthesized area.
+report, except for ``synth-l6``, whose figure is the synthesized area. The
+three synthesis trials give synthesized cells at six lanes without the macros.
 
 Records
 -------
 
 - ``lane_count.rst``: six lanes synthesized to 152,805 cells, so the lane count
-  became three (``synth-l6``, ``place-l3``).
+  became three (``synth-l6``, ``place-l3``), and a trial with the plan's
+  81-word register file that still leaves six lanes above 128,000 cells
+  (``synth-lanes``, ``synth-file81``, ``synth-file81-ports2``).
 - ``decode_ahead.rst``: the control-word decode moved a cycle ahead and setup
   repair was added at placement (``place-l3-predecode``, ``place-l3-repair``).
 - ``first_route.rst``: the first pass through the clock tree, routing, ECO and
