@@ -97,8 +97,10 @@ The block was closed with the budgets of the interface document (section
 Hold inside the block keeps a margin for the chip. Timing of a chip with a
 block flat in it can read the block's inner hold paths 4 to 6 ps worse than
 the block alone, so the ECO stage repairs hold to 10 ps on its own
-extraction, and sign-off reads 7.0 ps of hold slack at FF. Setup keeps
-61.2 ps at SS.
+extraction, and sign-off reads 7.2 ps of hold slack at FF and 51.4 ps of
+setup slack at SS (run ``signoff-padding``). A larger hold margin was tried
+and cost far more setup than it gave hold (run record *Hold margin for
+the chip*).
 
 Power
 =====

@@ -32,6 +32,7 @@ Run                      Stage         WNS (ps)    TNS (ns)    Hold (ps)   Overf
 ``route-padding``        GDS           0           0           7.9         886       0    100,371     29,025
 ``table-channels``       GDS           0           0           9.9         1,989     0    98,725      29,002
 ``route-padding-clean``  GDS           0           0           7.9         886       0    100,371     29,025
+``eco-hold13``           GDS           0           0           12.2        886       0    102,920     29,174
 ``synth-lanes``          synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  146,280     unrecorded
 ``synth-file81``         synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  133,467     unrecorded
 ``synth-file81-ports2``  synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  128,814     unrecorded
@@ -67,7 +68,8 @@ Records
   mutants that survived on the frozen RTL (scratch runs without
   ``test=paced96k``).
 - ``hold_margin.rst``: hold repaired to 10 ps in the ECO stage leaves 7.7 ps
-  at sign-off for timing of the chip (``hold-margin``, ``signoff-hold``).
+  at sign-off for timing of the chip (``hold-margin``, ``signoff-hold``), and
+  a margin of 13 ps that cost 24 ps of setup (``eco-hold13``).
 - ``signoff_clean.rst``: ``make signoff`` in a fresh clone gives the layout of
   ``hold-margin`` byte for byte (``clean-checkout``), and the whole sign-off
   run on it with ``test=paced32``, the new singular-pivot channels and five

@@ -59,3 +59,30 @@ like ``signoff-final``, with SIGNOFF OPEN and the same four checks open at
    PASS  drc          3 of 3 items passed
            note: the deck ran on 89 of the die's 442 windows; --seed draws others
    SIGNOFF OPEN wdf_engine (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+
+A margin of 13 ps, not taken
+----------------------------
+
+On the padded placement (``route-padding``) sign-off read +7.2 ps of hold
+at FF, below the 8 ps that the margin of 10 ps aims to leave. We repeated
+only the ECO stage with a margin of 13 ps (``eco-hold13``) and ran the
+sign-off command's slack check on it.
+
+===========================================  ===============  ===============
+Figure                                       ``route-padding``  ``eco-hold13``
+===========================================  ===============  ===============
+Hold ends repaired by the ECO stage          1,977            4,506
+Hold buffers from the ECO stage              2,020            4,569
+Standard cells                               100,371          102,920
+Hold at FF, ECO report (ps)                  7.9              12.2
+Setup at SS, ECO report (ps)                 38.1             18.3
+Hold at FF, sign-off (ps)                    7.2              9.9
+Setup at SS, sign-off (ps)                   51.4             27.5
+===========================================  ===============  ===============
+
+The extra buffers bought 2.7 ps of hold at a cost of 24 ps of setup. The
+worst setup path became a multiply-add path (``operand_b`` into
+``stage1_product_sum`` of lane 2), whose short branches took hold buffers
+that now sit on its long ones. The flow keeps the margin of 10 ps, and the
+integration notes give +7.2 ps as the hold left for timing of the chip. Only
+the slack check ran on ``eco-hold13``.
