@@ -1023,8 +1023,9 @@ Rest of the lane           5,900
 
 The register file of 121 words is 3,872 flops per lane, and with its three
 read ports it is the largest unit. The plan's 12,000 cells per lane predate
-it (see `Register file`_). The file alone does not explain the gap. In a
-synthesis trial with the file cut to the plan's 81 words and a third read
-port replaced by a capture register, six lanes still came to 128,814 cells,
-about 18,500 a lane (run record *Lane count from the first synthesis*,
+it (see `Register file`_). Six lanes of the current RTL synthesize to
+146,280 cells (run ``synth-lanes``). The file alone does not explain the gap.
+In a synthesis trial with the file cut to the plan's 81 words and a third read
+port replaced by a capture register, six lanes still came to 128,814 cells
+(run ``synth-file81-ports2``), about 18,500 a lane (run record *Lane count from the first synthesis*,
 section *Six lanes with the plan's register file*).
