@@ -103,16 +103,17 @@ channel 9 gets no sample in the cut frame.
 Passes and egress order
 =======================
 
-A pass takes up to L samples from the head of the ingress queue, in order,
-and stops before a sample whose channel is already in the pass. A pass starts
-when all of these hold:
+A pass takes up to L samples from the head of the ingress queue, in order.
+It ends with a sample that has the last bit, and stops before a sample whose
+channel is already in the pass. A pass starts when all of these hold:
 
 1. ``CTRL.RUN`` is 1.
 2. The previous pass started at least T = 952 cycles earlier.
 3. The pass has L samples, or its last sample has the last bit, or the next
    queued sample repeats one of its channels.
 4. The free egress entries, less the beats owed to passes in flight, cover the
-   samples of the pass.
+   samples of the pass. The queue has 128 entries, and the beat offered at the
+   port has already left them.
 
 Rule 3 keeps a short frame from stalling the queue. A short frame has no
 sample with the last bit, and the next frame's first beat may repeat a channel
@@ -198,7 +199,8 @@ Bits     Contents
 =======  ====================================================================
 [0]      ``BUSY``, a pass is in flight, from its start until the last lane ends
 [15:8]   ingress queue occupancy, 0 to 128
-[23:16]  egress queue occupancy, 0 to 128, including the beat at the port
+[23:16]  egress beats waiting, 0 to 129: up to 128 in the queue and the beat
+         offered at the port
 =======  ====================================================================
 
 ``CHAN_c``:

@@ -78,8 +78,8 @@ Execution model
 Passes and lanes
 ----------------
 
-A pass takes up to L channel samples from the head of the ingress queue and
-gives sample j to lane j. Every lane runs the same program, lane j delayed by
+A pass takes up to L channel samples from the head of the ingress queue,
+ending with the last sample of a frame, and gives sample j to lane j. Every lane runs the same program, lane j delayed by
 exactly j cycles, so lane j executes step t in cycle ``start + t + j``. The
 control word of each step comes from a program ROM, is registered for lane 0,
 and travels from lane to lane through one register per lane. Each lane

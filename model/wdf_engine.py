@@ -183,6 +183,8 @@ def form_pass(queue, lanes, start_on_repeat=True):
             break
         taken.append(sample)
         channels.add(sample.channel)
+        if sample.last:
+            break
     if not taken:
         return taken, False
     ready = len(taken) == lanes or taken[-1].last or (cut and start_on_repeat)

@@ -107,8 +107,8 @@ bits it names. The new ``test=backpressure`` uses four channels instead of
 What stays weak: a replay of single-bit comparator faults of the egress frame
 bits over a traced run still misses 232 of 1,351 (913 before), most of them a
 pointer bit stuck at 1 on an entry that has that bit set, which shows only if
-a third lap overwrites the lower neighbour before the older entry is read. The
-exact-zero cancellation reaches the zero path but cannot show a wrong count,
+a third lap overwrites the lower neighbour before the older entry is read
+(answered below, in *A third lap of the egress queue*). The exact-zero cancellation reaches the zero path but cannot show a wrong count,
 because the result is forced to zero. The replay and a copy of the multiply-add
 window used to aim the rows were scratch scripts and are not in the
 repository.
@@ -146,3 +146,72 @@ That was with 8 threads. With the 4 threads that CI gives it, and other runs
 on the machine, the target took 8 minutes 39 seconds, which fits beside the
 routed checks (19 minutes in the last CI run). Given a run name that the
 bench does not have, the target stops before the sign-off command runs.
+
+A third lap of the egress queue
+-------------------------------
+
+We wrote the frame-bit replay again, as a monitor bound into the egress queue
+that logs every write, output-register load and compared beat, and a script
+that rebuilds the frame bits from that log under each fault. It counts 1,365
+single-bit faults in the compares of the frame-bit side array: pointer bits
+stuck at 0, stuck at 1 or inverted in the 16 group gates, the 128 entry
+selects and the read select. The earlier count of 1,351 took the read select's
+faults once for each bit instead of once for each kind. That replay also
+applied a write before a load on the same edge, while the RTL loads the old
+entry. With the order of the RTL, the vectors of before miss 233 (232 in the
+earlier count). Entry 4 with bit 2 stuck at 1 is the fault that the order
+decides. Planted by hand, it passes the old vectors, as the corrected replay
+says. Before we used the replay, we checked it against 25 faults planted in a
+scratch copy of the RTL, and every one agreed.
+
+The misses were pointer bits stuck at 1 on an entry that has the bit set
+(184), entries of the second lap that were never written twice (48) and one
+inversion. In the second lap every write found 123 to 125 beats queued, but
+overwriting the lower neighbour before the older entry is read needs 127
+queued for pointer bit 0, 126 for bit 1 and 124 for bit 2. ``test=backpressure``
+now runs six channels and three laps. ``out_ready`` is computed from the
+passes' sizes, so that after the fill each pass finds exactly the room for its
+own beats and its last beat fills the queue. The third lap is written with 125
+to 127 beats queued. In the first lap, groups with an even number of ones
+mark entries 0, 3, 5 and 6. The second lap marks entries 0, 1, 2 and 4 of
+every group, and the third lap every entry but 0. A search over patterns that
+repeat every 8 or 16 entries found this pair of laps to be the only one that
+shows every such fault in one overwrite.
+
+==========================================  ================  ===============
+Replay of frame-bit faults                  Vectors before    New vectors
+==========================================  ================  ===============
+``test=backpressure`` alone                 233 of 1,365      0 of 1,365
+All runs but ``test=paced96k``              205 of 1,365      0 of 1,365
+==========================================  ================  ===============
+
+Three entry selects with a pointer bit stuck at 1, planted one at a time,
+fail ``test=backpressure`` with the new vectors, and every run passes them
+with the vectors of before.
+
+=============================  ==============================
+Entry select stuck at 1        New vectors
+=============================  ==============================
+group 1, entry 5, bit 0        fails at beat 141
+group 6, entry 3, bit 1        fails at beat 179
+group 12, entry 7, bit 2       fails at beat 231
+=============================  ==============================
+
+The two faults planted for the previous round still fail, at beats 86 and 365.
+The run now sends 389 beats instead of 259 and takes about 254,000 cycles
+instead of 142,000. Sign-off's bench check timed all runs together at 28.2 and
+28.9 s, against 28.0 and 29.5 s before, because the runs go side by side and
+``test=circuits`` remains the longest.
+
+Two faults in the documents came out of this work. The interface document
+gave the egress field of ``STATUS`` as 0 to 128, but the beat offered at the
+port has left the 128 entries, so the field reads up to 129. The document now
+says so, and no run reads the field at 129. The reference model also let a
+pass take samples after one with the last bit, where the scheduler ends the
+pass. The egress data are the same either way, but the pass sizes and times
+are not, and the new ``out_ready`` pattern depends on them. The model and the
+interface document now end a pass with the last sample of a frame. The
+regenerated vectors differ only in ``test=backpressure``, and the model's
+estimate of the full-load run moved from 317.3 to 324.0 cycles a sample,
+next to the 324.1 that the bench measures on the RTL. The replay and its
+monitor are scratch scripts and are not in the repository.

@@ -1289,37 +1289,65 @@ def odd_ones(value):
     return bin(value).count("1") % 2
 
 
+def held_full(sizes, length, margin=12):
+    # out_ready runs that keep the egress queue full once a pass no longer fits. Each later pass
+    # is given room for exactly its own beats, after the writes of the pass before, so that it
+    # starts with 128 less its size in the queue and its last beat fills the queue again.
+    depth = engine_model.QUEUE_DEPTH
+    held = 0
+    for first, size in enumerate(sizes):
+        if max(held - 1, 0) + size > depth:
+            break
+        held += size
+    else:
+        raise SystemExit("backpressure: every pass fits into the egress queue")
+
+    # the first beat waits at the port, outside the queue
+    room = depth - (held - 1)
+    runs = [(0, (first + 1) * length)]
+    for size in sizes[first:]:
+        runs += [(1, size - room), (0, length + margin - size + room)]
+        room = 0
+    return runs
+
+
 def scenario_backpressure(builder):
     standard_start(builder)
     devices, _ = standard_devices()
     builder.devices_setup({0: devices[0]}, {})
-    channels = list(range(0, 64, 20))
+    channels = list(range(0, 64, 12))
     for channel in channels:
         builder.circuit(channel, clipper(), 0, 0)
-
-    # out_ready stays low until the first 128 beats have filled the egress queue and stopped the
-    # passes. Then two beats leave every T cycles, so that the passes write the next 128 entries
-    # while the queue stays backed up, and the rest leaves in bursts.
-    length = builder.program_length
-    builder.ready([(0, 52 * length)] + [(1, 2), (0, length - 2)] * 72 + [(1, 40), (0, 120)] * 20)
     builder.write(CTRL, 1)
 
     # Frames of irregular length, the short ones setting SHORT_FRAME, put frame bits at chosen
-    # entries of the egress side array. In the first 128 beats each group of eight entries holds
-    # them on entries 0, 3 and 6, or on 1, 4 and 7 where the group number has an odd number of
-    # ones, so that every pointer bit is seen at both values. In the next 128 they mark the
-    # entries whose pointer has an odd number of ones, and two entries one pointer bit apart never
-    # hold the same bit. An entry written in place of its neighbour then shows in every group and
-    # for every pointer bit.
+    # entries of the egress side array. In the first lap each group of eight entries holds them
+    # on entries 0, 3, 5 and 6, where any two entries one pointer bit apart differ, or on 1, 4
+    # and 7 where the group number has an odd number of ones, so that every pointer bit is seen
+    # at both values.
     starts = [8 * group + offset for group in range(16)
-              for offset in ((1, 4, 7) if odd_ones(group) else (0, 3, 6))]
-    starts += [128 + entry for entry in range(128) if odd_ones(entry)]
+              for offset in ((1, 4, 7) if odd_ones(group) else (0, 3, 5, 6))]
+
+    # The second lap marks entries 0, 1, 2 and 4 of each group and the third every entry but 0.
+    # An entry select with a pointer bit stuck at 1, on an entry that has the bit set, also
+    # writes the entry with the beat of its lower neighbour. In the third lap that beat goes
+    # into a full queue before the entry's second-lap beat is read, and its frame bit differs
+    # from the one it overwrites. With the second lap over the first, where the first entry's
+    # pointer bit 0 is caught, that holds for every entry and pointer bit.
+    starts += [128 + entry for entry in range(128) if entry % 8 in (0, 1, 2, 4)]
+    starts += [256 + entry for entry in range(128) if entry % 8]
     lengths = [later - earlier for earlier, later in zip(starts, starts[1:])] + [len(channels)]
     excitation = sine(2.5, 2000.0)
     beats = []
     for frame, count in enumerate(lengths):
         beats += frames_of(channels[:count], 1, excitation, start=frame)
     builder.send(beats)
+
+    # out_ready stays low until the first lap has filled the queue and stopped the passes, then
+    # holds the queue full, and the rest leaves in bursts. The room given to each pass relies on
+    # its size, and the model forms passes as the scheduler does.
+    sizes = [len(results) for results in builder.engine.passes]
+    builder.ready(held_full(sizes, builder.program_length) + [(1, 40), (0, 120)] * 4)
     final_reads(builder, channels[:2])
 
 

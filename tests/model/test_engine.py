@@ -113,7 +113,8 @@ def test_passes_and_egress():
     assert model.apb_read(STATUS) == (32 << 8, False)
     model.apb_write(CTRL, 1)
     assert model.advance() == 6
-    assert [len(result) for result in model.passes] == [6, 6, 6, 6, 6, 2]
+    # a pass ends with the last sample of a frame
+    assert [len(result) for result in model.passes] == [6, 6, 4, 6, 6, 4]
     assert [beat for beat, _ in model.egress] == [
         (100 * frame + position) | (position << 32) for frame in range(2) for position in range(16)]
     assert [frame for _, frame in model.egress] == [int(position == 0) for _ in range(2)
@@ -143,6 +144,8 @@ def test_pass_rules():
     assert len(taken) == 3 and ready
     taken, ready = form_pass(samples(range(10)), 6)
     assert len(taken) == 6 and ready
+    taken, ready = form_pass(samples([0, 1, 2, 3, 4], last=(2,)), 6)
+    assert [sample.channel for sample in taken] == [0, 1, 2] and ready
     taken, ready = form_pass(samples([0, 1, 0, 1]), 6)
     assert len(taken) == 2 and ready
     taken, ready = form_pass(samples([0, 1, 0, 1]), 6, start_on_repeat=False)
@@ -175,9 +178,10 @@ def test_estimate_full_load():
     beats = full_frames(3)
     result = estimate(beats, 6, 960, 950)
     starts = [cycle for cycle, _ in result["starts"]]
-    assert len(starts) == 32
+    # 11 passes a frame, the last of them with four samples
+    assert len(starts) == 33
     assert all(later - earlier == 960 for earlier, later in zip(starts, starts[1:]))
-    assert wdf.sample_cycles(result) == pytest.approx(160.0)
+    assert wdf.sample_cycles(result) == pytest.approx(32 * 960 / (192 - 4))
     assert result["complete"] and not result["stuck"]
     assert len(result["out"]) == 192
     assert result["out"] == sorted(result["out"])
@@ -185,13 +189,13 @@ def test_estimate_full_load():
 
 def test_estimate_backpressure():
     # egress held for long: passes stop on credit, so at most 128 beats are ever owed
-    beats = full_frames(4)
+    beats = full_frames(5)
     blocked = 60_000
     result = estimate(beats, 6, 960, 950, ReadyPattern([(0, blocked)]))
     before = [channels for cycle, channels in result["starts"] if cycle < blocked]
     assert sum(len(channels) for channels in before) <= wdf.QUEUE_DEPTH
     assert sum(len(channels) for channels in before) > wdf.QUEUE_DEPTH - 6
-    assert len(result["out"]) == 256
+    assert len(result["out"]) == 320
     assert min(result["out"]) >= blocked
     assert max(result["accepted"]) > blocked
 
