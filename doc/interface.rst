@@ -90,8 +90,11 @@ channel table in that cycle and the channel of the previous kept beat:
   previous beat's channel.
 - A beat that gets no channel is accepted and dropped, and
   ``ERROR.LONG_FRAME`` is set. This happens to a beat beyond the highest
-  active channel, to every beat with ``in_frame = 0`` before the first frame
-  after a reset, and to every beat while no channel is active.
+  active channel, to every beat while no channel is active, and to every
+  beat with ``in_frame = 0`` until a beat with ``in_frame = 1`` finds an
+  active channel. After a reset, or after a frame beat that found no active
+  channel, beats with ``in_frame = 0`` are therefore dropped even if the host
+  has activated channels since.
 
 The queue keeps with each sample its frame bit, its channel and a last bit,
 which is set when the channel was the highest active channel at ingress. For
@@ -123,8 +126,9 @@ the last one sent still waits in the queue, until the first beat of the next
 frame arrives.
 
 Sample j of a pass runs on lane j. The channel table entry of its channel is
-read when the pass starts, so ``ROOT_BLOCK``, ``ADAPTOR_SET``, ``NL_MASK``, the
-pairing bits and the probe selects are those in force then. A queued sample
+read as the pass is handed to the lanes, within L + 2 cycles of its start, so
+``ROOT_BLOCK``, ``ADAPTOR_SET``, ``NL_MASK``, the pairing bits and the probe
+selects are those in force then. A queued sample
 runs even if its channel has been deactivated since it was accepted.
 
 Egress
@@ -141,8 +145,11 @@ sample's non-convergence flag is ORed into the channel's ``NONCONV`` bit with
 its beat.
 
 When the engine is empty and ``out_ready`` is high, the egress beat of a
-sample transfers 957 cycles after the edge that accepted its ingress beat,
-ten cycles after the egress write at step 947, whatever T is. The testbench's ``test=single`` run checks this
+sample transfers 957 cycles after the edge that accepted its ingress beat.
+Lane 0 reaches step 0 seven cycles after that edge, writes the beat at step
+947, and the beat reaches the port three cycles after the write, so the
+latency is the egress step plus 10, whatever T is. The testbench's
+``test=single`` run checks this
 latency (figure ``bench_latency_cycles``, 957, of
 ``signoff run signoff/wdf_engine.toml --only lock,design,bench``).
 
@@ -161,7 +168,9 @@ word. The bridge passes one access at a time to the core domain, where all
 registers and memories live, so every access takes several ``apb_clk``
 cycles with ``apb_pready`` low. An access ends with ``apb_pslverr = 1``, and
 without effect, when its address is unaligned or unmapped, or when the APB
-half sees the core in reset. With ``apb_pslverr = 1`` the read data has no
+half sees the core in reset before the access starts. An access in progress
+when the core is reset also ends with ``apb_pslverr = 1`` (see `Resets`_ for
+a write that may have reached a memory). With ``apb_pslverr = 1`` the read data has no
 meaning. A write to a read-only register is ignored without error. Unused
 register bits read as 0 and ignore writes. ``apb_prdata`` and ``apb_pslverr``
 change only on the edge that raises ``apb_pready``, and hold their values
@@ -290,7 +299,7 @@ Requests that meet
        is free. One sample may use old words in some reads and new words in
        others. For a clean change the host writes a free block or set and
        then changes the channel's ``ROOT_BLOCK`` or ``ADAPTOR_SET``, which
-       takes effect at the next pass start.
+       takes effect at the next pass handed to the lanes.
    * - The host writes a state or warm-start word of a channel that is in a
        pass
      - The lane writes the whole row back from what it read earlier in the

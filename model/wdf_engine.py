@@ -244,6 +244,7 @@ class Engine:
             "nl_couple": list(self.nl_couple),
         }
 
+    # BUSY depends on time, which this model does not keep, so it reads 0
     def status(self):
         return (len(self.egress_queue) & 0xFF) << 16 | (len(self.queue) & 0xFF) << 8
 
@@ -372,8 +373,11 @@ class Engine:
 
 # cycle estimate
 
-INGRESS_LATENCY = 2
-EGRESS_LATENCY = 2
+# accept to launch, launch to the egress write of lane 0 beyond the egress step, and write to
+# the port, as the RTL gives them (957 cycles for a lone sample with the write at step 947)
+INGRESS_LATENCY = 3
+WRITE_LATENCY = 4
+EGRESS_LATENCY = 3
 APB_ACCESS_CYCLES = 63
 
 
@@ -430,10 +434,12 @@ def estimate(beats, lanes, program_length, out_step, ready=None, run=True, start
         visible = deque(sample for seen, sample in queue if seen <= cycle)
         if run and (last_start is None or cycle - last_start >= program_length):
             taken, startable = form_pass(visible, lanes, start_on_repeat)
-            if startable and QUEUE_DEPTH - len(egress) - owed >= len(taken):
+            # the beat offered at the port has left the queue's 128 entries
+            offered = int(bool(egress) and egress[0] <= cycle - EGRESS_LATENCY)
+            if startable and QUEUE_DEPTH - (len(egress) - offered) - owed >= len(taken):
                 for lane in range(len(taken)):
                     queue.popleft()
-                    written.append(cycle + out_step + lane + 1)
+                    written.append(cycle + out_step + lane + WRITE_LATENCY)
                 owed += len(taken)
                 starts.append((cycle, [sample.channel for sample in taken]))
                 last_start = cycle

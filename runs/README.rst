@@ -81,6 +81,8 @@ Records
 - ``mutants_seeds.rst``: new stimulus for the survivors of the default and
   seeded mutant draws on the gated lane stages (scratch runs without
   ``test=paced96k``), and the same check as a CI step (``mutants-ci``).
+- ``interface_read.rst``: the interface document read against the RTL and
+  the model, with four sentences and the model's cycle estimate corrected.
 - ``route_congestion.rst``: the global-route overflow traced to short nets
   among the densest lane cells, and a site of padding beside every cell that
   took it from 3,261 to 886 tracks (``route-padding``, ``signoff-padding``,

@@ -213,6 +213,14 @@ def test_estimate_frame_paced():
     assert slow["starts"][22][0] - 2 * 10_937 > fast["starts"][22][0] - 2 * 10_937
 
 
+def test_estimate_lone_latency():
+    # a lone sample at three lanes leaves 957 cycles after its beat, the egress step plus 10
+    model = engine(active=(5,))
+    beats = [(100, model.accept(0, 1))]
+    result = estimate(beats, 3, 952, 947)
+    assert result["out"][0] - result["accepted"][0] == 957
+
+
 def test_estimate_stuck():
     model = engine(active=range(4))
     beats = [(0, model.accept(channel, int(channel == 0))) for channel in (0, 1)]
