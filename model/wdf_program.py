@@ -230,22 +230,25 @@ def build():
         for bank in range(4):
             sched.mem("state", "read", bank=bank, level=level,
                       writes=[(cap("state", bank), READ_LATENCY)])
-        for position in range(8):
-            slot = 8 * level + position
-            sched.mem("table", "read", bank=slot % 4, slot=slot,
-                      writes=[(cap("table", slot % 4), READ_LATENCY), (("GAMMA",), 8)])
         for position in (0, 4, 1, 5, 2, 6, 3, 7):
             slot = 8 * level + position
             reads = [cap("state", slot % 4), ("WARM",)]
             if level < 3:
                 reads.append(rf(U + slot + 8))
             sched.op("UP1", reads=reads, writes=[(rf(U + slot), FMA_LATENCY)], slot=slot)
-        for position in range(8):
-            slot = 8 * level + position
-            reads = [cap("table", slot % 4), rf(U + slot), ("WARM",)]
-            if level < 3:
-                reads.append(rf(U + slot + 8))
-            sched.op("UP2", reads=reads, writes=[(rf(U + slot), FMA_LATENCY)], slot=slot)
+        # Slots s and s + 4 share a bank and its capture register, so the coefficient of s + 4
+        # is read only after the UP2 of s has taken its own.
+        for half in (0, 4):
+            for position in range(half, half + 4):
+                slot = 8 * level + position
+                sched.mem("table", "read", bank=slot % 4, slot=slot,
+                          writes=[(cap("table", slot % 4), READ_LATENCY), (("GAMMA",), 8)])
+            for position in range(half, half + 4):
+                slot = 8 * level + position
+                reads = [cap("table", slot % 4), rf(U + slot), ("WARM",)]
+                if level < 3:
+                    reads.append(rf(U + slot + 8))
+                sched.op("UP2", reads=reads, writes=[(rf(U + slot), FMA_LATENCY)], slot=slot)
 
     for port in range(NL_PORTS):
         sched.op("VCP", reads=[("WARM",)], writes=[(rf(V + port), FMA_LATENCY)], port=port)
@@ -429,23 +432,25 @@ def build():
         for bank in range(4):
             sched.mem("state", "read", bank=bank, level=level,
                       writes=[(cap("state", bank), READ_LATENCY)])
-        for position in range(8):
-            slot = 8 * level + position
-            sched.mem("table", "read", bank=slot % 4, slot=slot, reads=[("ALIGNED",)],
-                      writes=[(cap("table", slot % 4), READ_LATENCY)])
         incoming = [rf(B + position) if level == 0 else rf(AP + 8 * ((level - 1) % 2) + position)
                     for position in range(8)]
         for position in (0, 4, 1, 5, 2, 6, 3, 7):
             slot = 8 * level + position
             sched.op("DN1", reads=[rf(U + slot), incoming[position], ("WARM",)],
                      writes=[(rf(S1 + position), FMA_LATENCY)], slot=slot)
-        for position in (0, 4, 1, 5, 2, 6, 3, 7):
-            slot = 8 * level + position
-            sched.op("DN2", reads=[rf(S1 + position), cap("state", slot % 4),
-                                   cap("table", slot % 4), ("WARM",)],
-                     writes=[(rf(NS + position), FMA_LATENCY),
-                             (cap("state", slot % 4), FMA_LATENCY),
-                             (("PROBE",), FMA_LATENCY)], slot=slot)
+        # the capture register of a table bank again, as in the up-sweep
+        for half in (0, 4):
+            for position in range(half, half + 4):
+                slot = 8 * level + position
+                sched.mem("table", "read", bank=slot % 4, slot=slot, reads=[("ALIGNED",)],
+                          writes=[(cap("table", slot % 4), READ_LATENCY)])
+            for position in range(half, half + 4):
+                slot = 8 * level + position
+                sched.op("DN2", reads=[rf(S1 + position), cap("state", slot % 4),
+                                       cap("table", slot % 4), ("WARM",)],
+                         writes=[(rf(NS + position), FMA_LATENCY),
+                                 (cap("state", slot % 4), FMA_LATENCY),
+                                 (("PROBE",), FMA_LATENCY)], slot=slot)
         if level < 3:
             for position in (0, 4, 1, 5, 2, 6, 3, 7):
                 slot = 8 * level + position

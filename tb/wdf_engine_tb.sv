@@ -16,7 +16,7 @@ module wdf_engine_tb;
   localparam real RESET_NS = 100.0;
 
   // lone sample, ingress to egress
-  localparam int LONE_LATENCY = 957;
+  localparam int LONE_LATENCY = 972;
 
   // script operations
   localparam logic [7:0] OP_END = 8'h00;

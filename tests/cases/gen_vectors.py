@@ -302,6 +302,23 @@ def common_emitter():
                    warm=(0.0, 0.0, 0.65, -3.15))
 
 
+def saturated_pair():
+    # NPN on ports 0 (base-emitter) and 1 (base-collector), whose junctions are equal, so that
+    # reciprocity gives alpha_R = alpha_F. The base drive is above what the collector load can
+    # take, so the transistor saturates and both junctions conduct.
+    return Circuit("saturated transistor pair", {0: (1, 0), 1: (1, 2), 4: (1, 0), 5: (2, 0), 6: (2, 0)},
+                   {4: [Slot(source0(10e3))], 5: [Slot(source1(1e3))], 6: [Slot(capacitor(1e-9))]},
+                   {0, 1}, pair01=True, probes=(1, PROBE_SLOT + 6))
+
+
+def driven_port1():
+    # Diode clipper whose source sits on root port 1, so that port 1 is linear, with the capacitor
+    # on port 4. Slots 1 and 5 then have different adaptor coefficients in one table bank, which
+    # the sweeps must not mix up.
+    return Circuit("diode clipper driven from port 1", {0: (1, 0), 1: (1, 0), 4: (1, 0)},
+                   {1: [Slot(source0(2200.0))], 4: [Slot(capacitor(10e-9))]}, {0}, probes=(0, 1))
+
+
 def worst_case(scale=1.0):
     # Two clamp diodes and a transistor with four linear ports of four levels each. The chains
     # under the junction ports fill the remaining slots, so every slot of the channel is swept.
@@ -536,8 +553,9 @@ class Builder:
         # (cycles, address) writes the word at address with its own value that many cycles after
         # the SEND, while the pass runs, so the outcome does not depend on the order of the
         # write and the lanes' requests. The words in peek, which no lane writes, are then read
-        # while the pass runs, peek_wait cycles later, or written with their own value where an
-        # entry is (address,).
+        # while the pass runs, peek_wait cycles later. An entry (address,) writes its word with
+        # its own value instead, and an entry (address, value) a new value into a word that no
+        # lane reads.
         self.script.append((OP_SEND, 0, 0, len(beats), 0))
         timed = []
         for cycle, frame, e0, e1 in beats:
@@ -559,8 +577,9 @@ class Builder:
                 self.read(entry)
         self.drain(timed)
 
-    def rewrite(self, address):
-        data, _ = self.engine.apb_read(address)
+    def rewrite(self, address, data=None):
+        if data is None:
+            data, _ = self.engine.apb_read(address)
         error = self.engine.apb_write(address, data)
         self.script.append((OP_WRITE, FLAG_ERROR if error else 0, address, data, 0))
 
@@ -743,6 +762,28 @@ def scenario_circuits(builder):
     builder.write(NONCONV1, FULL)
     builder.send(frames_of(channels, 4, excitation, start=4))
     final_reads(builder, [0, 2, 3, 4, 5, 12, 63])
+
+    # Ports 0 and 1 as a saturated transistor pair, then port 1 as a linear port with a source,
+    # each on every lane. Port 1's up wave is the source's and port 0's is zero.
+    for channel in channels:
+        builder.write(CHAN + 4 * channel, 0)
+    builder.couples.update({0: -ALPHA_FORWARD, 1: -ALPHA_FORWARD})
+    builder.write(NL_COUPLE, f32(-ALPHA_FORWARD))
+    builder.write(NL_COUPLE + 4, f32(-ALPHA_FORWARD))
+    pair = settle(saturated_pair(), devices, builder.couples, 5.0, 5.0)
+    driven = driven_port1()
+    for channel in (17, 18, 19):
+        builder.circuit(channel, pair, 9, 9)
+    for channel in (20, 21, 22):
+        builder.circuit(channel, driven, 10, 10)
+
+    def drive(channel, frame):
+        if channel < 20:
+            return 5.0 + 1.5 * math.sin(0.9 * frame + channel), 5.0
+        return 3.0 * math.sin(0.7 * frame + 0.3 * channel), 0.0
+
+    builder.send(frames_of(range(17, 23), 3, drive))
+    final_reads(builder, [17, 19, 20, 21])
 
 
 def scenario_specials(builder):
@@ -1196,8 +1237,9 @@ def scenario_edges(builder):
     # no gamma has
     spare = table_address(*adaptor_location(31, 4), 3)
     builder.write(spare, f32(0.75))
-    unused = coef_address(31, 0)
-    builder.write(unused, f32(0.5))
+    unused = [coef_address(31, 8 * row) for row in range(3)]
+    for address in unused:
+        builder.write(address, f32(0.5))
 
     def activate(name):
         for channel in builder.engine.active_channels():
@@ -1260,10 +1302,11 @@ def scenario_edges(builder):
     # Chosen pivots. Every Newton loop ends after its first update, so each reciprocal reaches the
     # voltages unrefined. Host accesses run through every pass, which is launched one cycle later
     # each time: a read of an idle channel's state while the up-sweep reads state bank 1, writes
-    # of an unused coefficient among the lanes' coefficient reads, and reads of a word that no
-    # gamma holds while lane 2 keeps its gammas for the down-sweep.
+    # of unused coefficients among the lanes' coefficient reads, and reads of a word that no
+    # gamma holds while lane 2 keeps its gammas for the down-sweep. The coefficients share
+    # bank 0 and get new values in every pass, which are read back after it, so that a write
+    # lost to a lane's read shows.
     channels = activate("pivots")
-    peek = [state_address(47, 5)] + [spare] * 4 + [(unused,)] * 3 + [spare] * 7
 
     def swing(channel, frame):
         phase = 0.9 * frame + 0.4 * channel
@@ -1272,7 +1315,11 @@ def scenario_edges(builder):
     for offset in range(MEETING_SWEEP):
         beats = [(MEETING_LEAD + offset, first, e0, e1)
                  for _, first, e0, e1 in frames_of(channels, 1, swing, start=offset)]
+        writes = [(address, f32(2.0 + offset + 0.25 * row)) for row, address in enumerate(unused)]
+        peek = [state_address(47, 5)] + [spare] * 4 + writes + [spare] * 7
         builder.send(beats, peek=peek, peek_wait=PEEK_WAIT)
+        for address in unused:
+            builder.read(address)
 
     # Port 0's table moved to start at 5 V, with voltages that saturate either way and one below
     # the table, each on every lane. TOL at infinity keeps the first update, which carries the
@@ -1511,6 +1558,11 @@ def attempt(name, lanes, policy, run_sample):
     return final
 
 
+# Binary32, the tables' quadratic segments and four Newton iterations leave up to about 4% on
+# the diode clippers against the float64 reference. A wrong coefficient or wave is far beyond.
+PHYSICS_BOUND = 0.1
+
+
 def physics(builder):
     # probes against the float64 reference, on samples that converged
     report = []
@@ -1661,6 +1713,9 @@ def main():
         for channel, circuit, count, worst in physics(builder) if builder.physical else ():
             print(f"{name}: channel {channel} ({circuit}): {count} converged probes,"
                   f" largest relative difference to float64 {worst:.2e}")
+            if worst > PHYSICS_BOUND:
+                raise SystemExit(f"{name}: channel {channel} is {worst:.2e} off the float64"
+                                 f" reference, more than {PHYSICS_BOUND}")
     with open(directory / "manifest.txt", "w") as handle:
         handle.write(f"// Generated by {GENERATOR} (scenario summary); do not edit\n")
         length = engine_model.program_constants()[0]
