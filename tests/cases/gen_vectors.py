@@ -319,6 +319,14 @@ def driven_port1():
                    {1: [Slot(source0(2200.0))], 4: [Slot(capacitor(10e-9))]}, {0}, probes=(0, 1))
 
 
+def series_fed():
+    # Diode on port 1 fed from port 0 through a series adaptor of the source and a coupling
+    # capacitor, so that the down-sweep uses the coefficient of slot 0
+    return Circuit("diode fed through a series capacitor", {0: (1, 0), 1: (1, 0)},
+                   {0: [Slot(source0(2200.0), parallel=False), Slot(capacitor(100e-9))]}, {1},
+                   probes=(1, PROBE_SLOT), warm=(0.0, 0.65, 0.0, 0.0))
+
+
 def worst_case(scale=1.0):
     # Two clamp diodes and a transistor with four linear ports of four levels each. The chains
     # under the junction ports fill the remaining slots, so every slot of the channel is swept.
@@ -674,6 +682,13 @@ def sine(amplitude, frequency, offset=0.0, supply=0.0):
     return excitation
 
 
+def held_gamma(slot):
+    # steps from the lanes' last read of the slot's adaptor coefficient to their next table request
+    tables = [mem for mem in wdf_program.SCHEDULE.mems if mem.group == "table"]
+    read = max(mem.t for mem in tables if mem.access == "read" and mem.args["slot"] == slot)
+    return read, min(mem.t for mem in tables if mem.t > read)
+
+
 def final_reads(builder, channels):
     # flags, then the states and warm-start words that the lanes write for these channels
     builder.read(ERROR)
@@ -784,6 +799,30 @@ def scenario_circuits(builder):
 
     builder.send(frames_of(range(17, 23), 3, drive))
     final_reads(builder, [17, 19, 20, 21])
+
+    # Slot 0 as a series adaptor, on every lane. Lane 2 is the last lane to read table bank 0
+    # and then holds slot 0's coefficient for the down-sweep, while no lane reads the bank. A host
+    # read of slot 8's row in that bank lands in the middle of the hold. Adaptor set 30 lies in
+    # rows that the junction tables mostly load already.
+    for channel in range(17, 23):
+        builder.write(CHAN + 4 * channel, 0)
+    fed = series_fed()
+    channels = [23, 24, 25]
+    for channel in channels:
+        builder.circuit(channel, fed, 11, 30)
+    read, request = held_gamma(0)
+    beats = frames_of(channels, 1, lambda channel, frame: (0.5 * (channel - 23) - 3.0, 0.0))
+    builder.send(beats, peek=(table_address(*adaptor_location(30, 8), 3),),
+                 peek_wait=(read + request) // 2)
+    _, timed, carried, run = builder.phases[-1]
+    out_step = engine_model.program_constants()[1] or builder.program_length
+    result = estimate(timed, builder.lanes, builder.program_length, out_step, run=run,
+                      pending=carried)
+    start = result["starts"][0][0]
+    if builder.lanes == 3 and (start > 10 or request - read < 100):
+        raise SystemExit(f"{builder.name}: pass at cycle {start}, slot 0 held from step {read}"
+                         f" to {request}")
+    final_reads(builder, [25])
 
 
 def scenario_specials(builder):
