@@ -14,7 +14,9 @@ architecture. Rows 21 to 26 come from the review of three later changes: the
 lane count of 3, the program ROM, and the decode a cycle ahead with requests
 from step 8 and T = 960. Row 27 was found by the power runs on the routed
 layout, and rows 28 to 31 in the review of the clock gates that answer it.
-Row 32 records the review of the changes that close rows 23 and 25. A row marked open has no fix in the design yet, and a
+Row 32 records the review of the changes that close rows 23 and 25. Row 33
+was found by the float64 reference and fixed in the program after the RTL
+freeze. A row marked open has no fix in the design yet, and a
 row of severity none records what was checked in a change without a fault.
 The fixes are described in the document *Hasparren-WDF engine
 specification*.
@@ -105,10 +107,10 @@ specification*.
      - serious
      - T is bounded by ``1,024 x 64 / (L ceil(64/L))``, 992 at L = 6, and
        the program comes from an issue-by-issue schedule with one issue port.
-       T = 952.
+       T = 968 (952 until row 33).
      - ``test=workload`` (cycles per sample). ``test=paced96k`` fails at
        L = 3 and is open, because a frame of 64 channels takes 22 passes,
-       20,944 cycles against the 10,937 of a 96 kHz frame. Six lanes would
+       21,296 cycles against the 10,937 of a 96 kHz frame. Six lanes would
        pass it but do not fit the cell budget. ``test=paced32`` holds the
        same bound at L = 3 with 32 channels in 11 passes a frame.
    * - 10
@@ -222,19 +224,19 @@ specification*.
        ``tests/faults/pivot_threshold.patch`` (sign-off's faults check)
    * - 21
      - At L = 3 the paced run at 96 kHz (``test=paced96k``, 64 channels)
-       needs 22 passes, 20,944 cycles, in a frame of 10,937 cycles, so it
+       needs 22 passes, 21,296 cycles, in a frame of 10,937 cycles, so it
        can never pass. The bench therefore never passes as a whole, and the
        mutant check, which needs every run to pass with no mutant, is not
        judged.
      - serious
      - Open. At L = 3 the requirements ask for about 1,024/L cycles per
-       sample, which ``test=workload`` measures (972 lane cycles), not for
+       sample, which ``test=workload`` measures (988.6 lane cycles), not for
        64 channels at 96 kHz. Pacing the run at a rate that three lanes
-       carry, 32 or 33 channels at 96 kHz (11 passes, 10,472 cycles) or
+       carry, 32 or 33 channels at 96 kHz (11 passes, 10,648 cycles) or
        64 channels at 48 kHz (21,875 cycles a frame), keeps its backlog
        check and lets the bench pass. ``test=paced96k`` stays as it is,
        and ``test=paced32`` now paces 32 channels at 96 kHz, the tight case
-       that three lanes carry (11 passes, 456 cycles to spare a frame).
+       that three lanes carry (11 passes, 281 cycles to spare a frame).
        CI runs the coverage and mutant checks on a copy of the sources
        without ``test=paced96k`` (``make mutants``), which is not a verdict.
      - ``test=paced96k``, ``test=paced32``, ``make mutants``
@@ -246,10 +248,10 @@ specification*.
        With the idle floor added, the 16-of-64 power cannot come under the
        40% target. At L = 6 the same run took three passes, about 24%.
      - serious
-     - Fixed. At L = 3 full load is 64 channels at 50.1 kHz, so 16 of 64
+     - Fixed. At L = 3 full load is 64 channels at 49.3 kHz, so 16 of 64
        channels is a quarter of its work only at the same frame rate.
        ``test=partial16`` is now paced at the frame rate of
-       ``test=workload`` (22 passes, 20,944 cycles a frame), and its power
+       ``test=workload`` (22 passes, 21,296 cycles a frame), and its power
        window spans three whole frame periods. The ratio itself still
        misses (69.9% in run ``ir-macro-grid``), because the clock network
        runs at idle (row 27).
@@ -391,3 +393,18 @@ specification*.
      - No fault found.
      - model tests, every bench run (assertions), ``make targets``,
        equivalence of the routed netlist
+   * - 33
+     - A diode clipper whose source sits on root port 1 and whose capacitor
+       sits on port 4. Slots s and s + 4 of a level keep their adaptor
+       coefficients in one table bank, and the program read all eight
+       coefficients of a level before the first UP2 or DN2 used one, so
+       slot 1 took the coefficient of slot 5. The model and the RTL agreed,
+       because both run the same program, and the probes came out 0.38
+       away from the float64 reference.
+     - serious
+     - Fixed in the program. Each sweep reads the coefficients of slots 0 to
+       3 of a level, uses them, and then reads those of slots 4 to 7. T goes
+       from 952 to 968, still within 992 (run ``coefficient-order``). The
+       vector generator now stops when a physical channel is more than 0.1
+       away from the float64 reference, and it stops on the old program.
+     - ``test=circuits`` (channels 20 to 22), the generator's float64 check

@@ -9,8 +9,9 @@ what the chip needs for that. The ports and registers are given in the
 document *Hasparren-WDF engine interface*, and the design in the
 *Hasparren-WDF engine specification*.
 
-Every figure here comes from the routed layout of run ``stage-gates`` and the
-whole sign-off run ``signoff-stages`` on it, unless another run is named. The
+Every figure here comes from the routed layout of run ``coefficient-order``
+and the whole sign-off run ``signoff-coefficients`` on it, unless another run
+is named. The
 block is not signed off (see the README), so the views are those of the best
 routed layout.
 
@@ -37,8 +38,8 @@ loaded, because with both corners loaded the fast model can take the slow
 clock-to-output delays, which would hide hold misses at the top. The models
 are written from constraints without ``set_driving_cell``, so the clock port's
 driver is not counted into every arc. As a check of the corners, the first
-row of the rising ``core_clk`` to ``out_valid`` table reads 480 to 782 ps in
-the slow model and 263 to 390 ps in the fast one. ASAP7's extraction rules
+row of the rising ``core_clk`` to ``out_valid`` table reads 472 to 773 ps in
+the slow model and 254 to 382 ps in the fast one. ASAP7's extraction rules
 hold one model, so both parasitic files come from the same extraction. The
 kit's SRAM macros have abstract timing and power models only, so every
 figure that rests on them is an estimate.
@@ -75,10 +76,10 @@ derates over every register and SRAM clock pin of ``core_clk``.
 =============================================  ============  ============
 Figure                                         SS            FF
 =============================================  ============  ============
-``core_clk`` mean register arrival             280.3 ps      162.6 ps
-``core_clk`` latest arrival (insertion delay)  312.4 ps      171.5 ps
-``core_clk`` skew                              50.4 ps       29.4 ps
-``apb_clk`` mean register arrival              158.4 ps      94.1 ps
+``core_clk`` mean register arrival             287.8 ps      169.1 ps
+``core_clk`` latest arrival (insertion delay)  318.2 ps      177.7 ps
+``core_clk`` skew                              52.9 ps       28.2 ps
+``apb_clk`` mean register arrival              116.0 ps      68.4 ps
 =============================================  ============  ============
 
 The insertion delay must stay at most 380 ps and the skew at most 60 ps, as
@@ -97,8 +98,8 @@ The block was closed with the budgets of the interface document (section
 Hold inside the block keeps a margin for the chip. Timing of a chip with a
 block flat in it can read the block's inner hold paths 4 to 6 ps worse than
 the block alone, so the ECO stage repairs hold to 10 ps on its own
-extraction, and sign-off reads 7.2 ps of hold slack at FF and 51.4 ps of
-setup slack at SS (run ``signoff-padding``). A larger hold margin was tried
+extraction, and sign-off reads 7.4 ps of hold slack at FF and 52.0 ps of
+setup slack at SS. A larger hold margin was tried
 and cost far more setup than it gave hold (run record *Hold margin for
 the chip*).
 
@@ -115,9 +116,9 @@ specification's estimate (2.0 mW per 256x64 or 128x64 macro and 3.5 mW per
 ==========================================  ==============  ===================
 Workload, TT                                Power           Source
 ==========================================  ==============  ===================
-Full load, standard cells                   12.17 mW        ``make power-ratios``
-Idle, queues empty, standard cells          1.23 mW         ``make power-ratios``
-16 of 64 channels, standard cells           4.11 mW         ``make power-ratios``
+Full load, standard cells                   11.95 mW        ``make power-ratios``
+Idle, queues empty, standard cells          1.27 mW         ``make power-ratios``
+16 of 64 channels, standard cells           4.08 mW         ``make power-ratios``
 Full load, macros included (estimate)       99.9 mW         sign-off power check
 ==========================================  ==============  ===================
 

@@ -8,12 +8,12 @@ through APB. This document gives what is seen at the ports and registers. The
 arithmetic is given in the document *Hasparren-WDF engine specification*.
 
 The top module has one parameter, ``LANES`` (L), one of 3, 4, 5, 6 and 8,
-and 3 by default. With T = 952, seven lanes would take 148.75 cycles per sample,
-1,041 lane cycles against the 1,024 that the throughput allows. The engine
+and 3 by default. With T = 968, seven lanes would take 151.25 cycles per sample,
+1,059 lane cycles against the 1,024 that the throughput allows. The engine
 has 64 channels, 8 root ports of which ports 0 to 3 may be nonlinear, 32
 coefficient blocks, 32 adaptor sets, 256 table segments per port, 32 state
 slots per channel and at most 4 Newton iterations. Its program length T is
-952 core cycles.
+968 core cycles.
 
 Ports
 =====
@@ -111,7 +111,7 @@ It ends with a sample that has the last bit, and stops before a sample whose
 channel is already in the pass. A pass starts when all of these hold:
 
 1. ``CTRL.RUN`` is 1.
-2. The previous pass started at least T = 952 cycles earlier.
+2. The previous pass started at least T = 968 cycles earlier.
 3. The pass has L samples, or its last sample has the last bit, or the next
    queued sample repeats one of its channels.
 4. The free egress entries, less the beats owed to passes in flight, cover the
@@ -140,23 +140,23 @@ both IEEE binary32, and ``out_frame`` repeats the frame bit of the sample. A
 beat transfers on a rising ``core_clk`` edge with ``out_valid`` and
 ``out_ready`` both high, and ``out_valid`` stays high with the same beat until
 it is taken. Lane j writes its beat into the 128-entry egress queue at step
-947 of its program, that is 947 + j cycles after lane 0 started the pass. The
+962 of its program, that is 962 + j cycles after lane 0 started the pass. The
 sample's non-convergence flag is ORed into the channel's ``NONCONV`` bit with
 its beat.
 
 When the engine is empty and ``out_ready`` is high, the egress beat of a
-sample transfers 957 cycles after the edge that accepted its ingress beat.
+sample transfers 972 cycles after the edge that accepted its ingress beat.
 Lane 0 reaches step 0 seven cycles after that edge, writes the beat at step
-947, and the beat reaches the port three cycles after the write, so the
+962, and the beat reaches the port three cycles after the write, so the
 latency is the egress step plus 10, whatever T is. The testbench's
 ``test=single`` run checks this
-latency (figure ``bench_latency_cycles``, 957, of
+latency (figure ``bench_latency_cycles``, 972, of
 ``signoff run signoff/wdf_engine.toml --only lock,design,bench``).
 
-With every pass full, the engine needs T/L cycles per sample, 317.3 at L = 3.
-A frame of 64 channels takes ``ceil(64/3) = 22`` passes, 20,944 core cycles,
-so 64 channels run at frame rates up to about 50.1 kHz, and 32 channels
-(11 passes, 10,472 cycles) at 96 kHz, which ``test=paced32`` runs. 64
+With every pass full, the engine needs T/L cycles per sample, 322.7 at L = 3.
+A frame of 64 channels takes ``ceil(64/3) = 22`` passes, 21,296 core cycles,
+so 64 channels run at frame rates up to about 49.3 kHz, and 32 channels
+(11 passes, 10,648 cycles) at 96 kHz, which ``test=paced32`` runs. 64
 channels at 96 kHz need six lanes.
 
 APB
@@ -188,7 +188,7 @@ Address          Name               Access  Reset         Contents
 ``0x0008``       ``STATUS``         RO      0             see below
 ``0x000C``       ``ERROR``          W1C     0             [0] ``LONG_FRAME``, [1] ``SHORT_FRAME``
 ``0x0010``       ``TOL``            RW      0             FP32 convergence tolerance
-``0x0014``       ``PROGRAM``        RO      952           T, the program length in core cycles
+``0x0014``       ``PROGRAM``        RO      968           T, the program length in core cycles
 ``0x0020``       ``NONCONV0``       W1C     0             bit c: channel c did not converge, c < 32
 ``0x0024``       ``NONCONV1``       W1C     0             bit c: channel 32 + c did not converge
 ``0x0040 + 4p``  ``NL_GRID_p``      RW      0             [15:0] base b, [23:16] exponent k, both signed

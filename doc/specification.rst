@@ -8,7 +8,7 @@ The engine
 The ``wdf_engine`` block solves 64 wave digital filter circuits in IEEE
 binary32, one circuit per channel. For every channel sample it takes two
 excitations from the ingress port and returns two probe voltages on the egress
-port. Every sample runs the same fixed program of T = 952 cycles on one of L
+port. Every sample runs the same fixed program of T = 968 cycles on one of L
 fused multiply-add lanes, so the timing of the engine never depends on the
 data. L is a build parameter between 3 and 8 and is 3, set after the first
 synthesis (see `Cell budget`_). The ports,
@@ -105,14 +105,14 @@ Program length
 A lane takes its sample at step 0 and makes its first request at step 8, one
 bank rotation later, so no request has to be decoded from the sample in the
 cycle in which it arrives (``START_STEP`` in ``model/wdf_program.py``). The
-last memory request of the program is the egress write at step 947. The
-program ends with it, at 948 steps, rounded up to a multiple of 8, so
-T = 952. No drain follows the egress write. In lane 7 that write reaches its
-macro in cycle start + 955, and lane 0 of a pass started T cycles later makes
-its first request in cycle start + 960. ``check()`` in ``model/wdf_program.py``
+last memory request of the program is the egress write at step 962. The
+program ends with it, at 963 steps, rounded up to a multiple of 8, so
+T = 968. No drain follows the egress write. In lane 7 that write reaches its
+macro in cycle start + 970, and lane 0 of a pass started T cycles later makes
+its first request in cycle start + 976. ``check()`` in ``model/wdf_program.py``
 keeps that order for any program. All figures of this section
 and of `The program`_ come from ``python3 model/wdf_program.py``, which prints
-the step listing and ends with ``T 952 ops 848 egress step 947``.
+the step listing and ends with ``T 968 ops 848 egress step 962``.
 
 The requirements ask for about 1,024/L cycles per channel sample. At a frame
 rate of 96 kHz the last pass of a frame may start before the next frame
@@ -121,7 +121,7 @@ full. The program therefore has to satisfy
 ``T <= 1024 * 64 / (L * ceil(64/L))``, rounded down to a multiple of 8:
 
 ===  ==========  ==========  ==============
-L    ceil(64/L)  Bound on T  T = 952 fits
+L    ceil(64/L)  Bound on T  T = 968 fits
 ===  ==========  ==========  ==============
 3    22          992         yes
 4    16          1,024       yes
@@ -131,11 +131,11 @@ L    ceil(64/L)  Bound on T  T = 952 fits
 8    8           1,024       yes
 ===  ==========  ==========  ==============
 
-At L = 3 a full pass costs 952/3 = 317.3 cycles per sample against the 341.3
-of the requirement. A frame of 64 channels takes 22 passes, which is 20,944
-core cycles, so 64 channels run at frame rates up to about 50.1 kHz
-(1.05 GHz / 20,944). A 96 kHz frame lasts 10,937 core cycles, which covers the
-11 passes (10,472 cycles) of 32 channels. 64 channels at 96 kHz must fit in
+At L = 3 a full pass costs 968/3 = 322.7 cycles per sample against the 341.3
+of the requirement. A frame of 64 channels takes 22 passes, which is 21,296
+core cycles, so 64 channels run at frame rates up to about 49.3 kHz
+(1.05 GHz / 21,296). A 96 kHz frame lasts 10,937 core cycles, which covers the
+11 passes (10,648 cycles) of 32 channels. 64 channels at 96 kHz must fit in
 11 passes per frame, which takes six lanes, and six lanes do not fit the cell
 budget (see `Cell budget`_). The testbench's paced run at 96 kHz
 (``test=paced96k``) therefore fails at L = 3 and is listed as open in
@@ -143,17 +143,16 @@ budget (see `Cell budget`_). The testbench's paced run at 96 kHz
 ``test=paced32``, checks the tight case that three lanes do carry. The last
 pass of each frame holds two samples and starts as soon as channel 62 is
 queued, and every frame's last beat must leave before the next frame is
-offered. The bench check of the sign-off run ``signoff-stages`` gives 456
-cycles to spare in the
-worst frame (figure ``bench_frame_margin_cycles``) of the 465 that the passes
-leave. L = 7 is excluded unless the program is shortened to 936.
+offered. The bench check of the sign-off run ``signoff-coefficients`` gives 281
+cycles to spare in the worst frame (figure ``bench_frame_margin_cycles``) of
+the 289 that the passes leave. L = 7 is excluded unless the program is
+shortened to 936.
 
-At full load the testbench measures 324.09 cycles per sample
+At full load the testbench measures 329.53 cycles per sample
 (``test=workload``, figure ``bench_sample_cycles`` of the sign-off run
-``signoff-stages``). That is
-972 lane cycles per sample at three lanes, within the 1,024 of the
-requirements. It lies above 317.3 because the last pass of each 64-channel
-frame carries a single sample.
+``signoff-coefficients``). That is 988.6 lane cycles per sample at three
+lanes, within the 1,024 of the requirements. It lies above 322.7 because the
+last pass of each 64-channel frame carries a single sample.
 
 The program
 ===========
@@ -194,7 +193,7 @@ priority, the earlier op in program order winning a tie, subject to the
 memory rules of `Memories`_. An evaluation is placed as one unit: its ALIGN
 takes step s and its three FMAs take steps s + 4, s + 5 and s + 9, which must
 all be free. Nothing is placed before step 8 (see `Program length`_). Of the
-952 steps, 848 issue an op and 104 issue none.
+968 steps, 848 issue an op and 120 issue none.
 
 Phases in the schedule
 ----------------------
@@ -209,17 +208,17 @@ Phase                                               Ops                  Steps
 Sample taken, no request                            none                 0-7
 Warm-start and state reads, up-sweep                UP1, UP2             8-118
 Newton constants ``M`` and ``N``                    MSET, NSET1, NSET2   12-192
-Port voltages from the warm-start row               VCP                  105-181
-Linear prediction ``c``                             PRD                  94-226
-Newton iteration 0                                  ALIGN to ITER        110-296
+Port voltages from the warm-start row               VCP                  106-180
+Linear prediction ``c``                             PRD                  93-225
+Newton iteration 0                                  ALIGN to ITER        111-296
 Newton iteration 1                                  ALIGN to ITER        298-451
 Newton iteration 2                                  ALIGN to ITER        453-606
 Newton iteration 3                                  ALIGN to ITER        608-762
 Reflection of the linear ports                      RHI                  267-596
 Incident waves of the nonlinear ports               AN, warm write       759-766
 Reflection ``b = S a``                              RLO                  768-842
-Down-sweep and state writes                         DN1, DN2, DN3        789-942
-Probes and egress beat                              PR1, PR2             936-947
+Down-sweep and state writes                         DN1, DN2, DN3        789-958
+Probes and egress beat                              PR1, PR2             951-962
 ==================================================  ===================  ========
 
 Iterations 1 and 2 take 155 steps from one ITER to the next, and iteration 3
@@ -259,12 +258,12 @@ a program ROM, ``rtl/wdf_program_rom.sv``, which ``model/gen_program_rom.py``
 generates from the model's schedule together with the package that holds its
 field layout and op codes. The issue-by-issue schedule packs the evaluations,
 the pivot steps and the ops that fill their gaps irregularly, and that packing
-is what brings T to 952 within the bound of 992. Loop counters would need a
+is what brings T to 968 within the bound of 992. Loop counters would need a
 special case for nearly every step to reproduce it. One ROM serves all lanes,
 because the control word travels down the lane row, so its cost does not grow
 with L. And the RTL executes the model's order by construction, which keeps
 every rounding point of the RTL equal to the model's. The ROM is a constant
-case table of 952 words, of which 866 are not zero and appear as case items
+case table of 968 words, of which 876 are not zero and appear as case items
 (``grep -c "10'd" rtl/wdf_program_rom.sv``).
 
 The control word has 37 bits, least significant field first:
@@ -724,11 +723,17 @@ Capture registers
 -----------------
 
 Every bank's read data is registered beside the bank and broadcast to all
-lanes. Each lane captures it again in one register per bank of the
-coefficient, state and table groups, which holds the row until the next read
-of the same bank. The schedule may therefore use a row several steps after its
-read. The down-sweep merges each new state into the state capture register of
-its bank and writes the row back from there.
+lanes. Each lane captures it again in one register per bank of the coefficient,
+state and table groups, which holds the row until the next read of the same
+bank. The schedule may therefore use a row several steps after its read. Slots
+s and s + 4 of a level keep their adaptor coefficients in the same table bank,
+so each sweep reads the coefficients of slots 0 to 3 of a level, uses them, and
+only then reads those of slots 4 to 7. The program's order makes the scheduler
+keep that order. Reading all eight first, as the program did until run
+``coefficient-order``, gave slot s the coefficient of s + 4. Keeping the order
+costs the down-sweep 15 steps and brings T from 952 to 968. The down-sweep
+merges each new state into the state capture register of its bank and writes
+the row back from there.
 
 Changes from the plan
 =====================
@@ -751,8 +756,9 @@ Four fixed levels of eight slots                       Fixed depth makes the swe
 Register file of 121 words instead of at least 80      See `Register file`_.
 Evaluation at ALIGN, +4, +5, +9, on the 14-cycle       The row passes the bank output register and the lane's capture
 bound instead of one cycle inside it                   register, one cycle more than the plan assumed.
-T = 952 instead of 936                                 The issue-by-issue schedule with one issue port, no request before
-                                                       step 8 and the decode a cycle ahead, within 992.
+T = 968 instead of 936                                 The issue-by-issue schedule with one issue port, no request before
+                                                       step 8, the decode a cycle ahead and the coefficient order of the
+                                                       sweeps (see `Capture registers`_), within 992.
 Each lane decodes a step a cycle ahead, from its       Decoding the chain register and reading the register file in one
 chain input                                            cycle missed the clock at placement (run record *Decode a cycle
                                                        ahead, and setup repair at placement*).
@@ -939,7 +945,7 @@ T + L + 3   last edge through the lane gates
 At full load the next launch comes in cycle T, so ``busy`` never falls and
 the lane clocks never stop. Between passes and at idle they stop, and the
 lanes keep their state. The program's last word is the egress write at step
-947, so every lane is quiet for its last four steps before its clock stops. Assertions
+962, so every lane is quiet for its last five steps before its clock stops. Assertions
 in ``rtl/wdf_engine.sv`` check that on every edge that the lane gates hold
 back, no chain register holds a word or a first bit, nothing is handed over,
 no lane has a memory request or an egress beat out, and no operand,

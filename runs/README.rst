@@ -32,10 +32,11 @@ Run                      Stage         WNS (ps)    TNS (ns)    Hold (ps)   Overf
 ``route-padding``        GDS           0           0           7.9         886       0    100,371     29,025
 ``table-channels``       GDS           0           0           9.9         1,989     0    98,725      29,002
 ``route-padding-clean``  GDS           0           0           7.9         886       0    100,371     29,025
-``eco-hold13``           GDS           0           0           12.2        886       0    102,920     29,174
 ``synth-lanes``          synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  146,280     unrecorded
 ``synth-file81``         synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  133,467     unrecorded
 ``synth-file81-ports2``  synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  128,814     unrecorded
+``eco-hold13``           GDS           0           0           12.2        886       0    102,920     29,174
+``coefficient-order``    GDS           0           0           10.0        1,984     0    98,402      28,902
 =======================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -81,6 +82,9 @@ Records
 - ``mutants_seeds.rst``: new stimulus for the survivors of the default and
   seeded mutant draws on the gated lane stages (scratch runs without
   ``test=paced96k``), and the same check as a CI step (``mutants-ci``).
+- ``coefficient_order.rst``: the sweeps gave slot s the adaptor coefficient
+  of slot s + 4; the program now reads them in order and T is 968
+  (``coefficient-order``, ``signoff-coefficients``, ``signoff-bench``).
 - ``interface_read.rst``: the interface document read against the RTL and
   the model, with four sentences and the model's cycle estimate corrected.
 - ``route_congestion.rst``: the global-route overflow traced to short nets

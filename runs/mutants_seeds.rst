@@ -215,3 +215,47 @@ regenerated vectors differ only in ``test=backpressure``, and the model's
 estimate of the full-load run moved from 317.3 to 324.0 cycles a sample,
 next to the 324.1 that the bench measures on the RTL. The replay and its
 monitor are scratch scripts and are not in the repository.
+
+The seed-3 draw
+---------------
+
+We drew the mutants once more with ``--seed 3`` on the scratch copy without
+``test=paced96k``. On the bench with the third lap the check caught 27 of 30
+and 17 of 20, above its bars, with six survivors. Each was applied by hand to
+a scratch copy of the RTL. Three got stimulus that a port shows, and three
+change no port under the specified behaviour.
+
+=====================================================  ===================================================
+Survivor                                               Stimulus that now catches it, or why none can
+=====================================================  ===================================================
+Lane 0 pairing of ports 0 and 1 lost                   a saturated transistor on ports 0/1 with
+                                                       ``PAIR01``, once on every lane (``test=circuits``,
+                                                       fails at beat 144); the only 0/1 pair before was
+                                                       a NaN case on lane 1
+Lane 1 register-file word 1 written with word 0's      a clipper whose source sits on linear root port 1
+writes                                                 (``test=circuits``, fails at beat 148); no run had
+                                                       a linear port 1
+Coefficient-bank host access not waiting for a         rewrites of three unused coefficient words with
+lane-free cycle                                        new values during the chosen-pivot passes, read
+                                                       back after each (``test=edges``); the old
+                                                       stimulus rewrote a word with its own value
+Lane 1 infinite pivot taken as NaN                     none: the seed of an infinite pivot is zero and
+                                                       the first refinement gives the same canonical NaN
+                                                       as a NaN pivot
+Lane 0 decode enable without its first-step term       none: lane 0 always has a sample, and in the first
+                                                       pass after reset the skipped word is the empty
+                                                       step 0, whose decode the reset already holds
+Lane 0 table request kept through reset                none: from the second reset edge the request is
+                                                       loaded with 0 anyway, and in the first the macro
+                                                       enable is held off by reset
+=====================================================  ===================================================
+
+The clipper driven from port 1 first had its capacitor on port 4, and there
+it showed the coefficient fault of ``coefficient_order.rst``. On the new
+program the same draw caught 28 of 30 and 18 of 20. One new survivor came
+with the new schedule: lane 2's table capture enable stuck at 1. Lane 2 reads
+last, so only a host read can replace its row, and the new program holds
+slot 0's coefficient from step 656 to its use at step 797. A host read of a
+table row in that window, on a series-fed diode channel on every lane,
+catches it (``test=circuits``, beat 164), while the vectors of before pass it.
+Coverage read 100% of lines and branches on the same copy.
