@@ -38,7 +38,7 @@ specification*.
      - A pass starts only when the free egress entries, less the beats owed
        to passes in flight, cover its samples. Backpressure stops the passes,
        then fills the ingress queue and drops ``in_ready``. At L = 3 with
-       T = 952 every pass has written its egress beats before the next one
+       T = 968 every pass has written its egress beats before the next one
        can start, so the owed beats are zero at each start, and a scheduler
        without them passed ``test=backpressure``. The term matters only for a
        program whose egress steps come later than the next pass's start.
@@ -270,8 +270,9 @@ specification*.
        multiple of 8 (T = 952), and the model's check holds lane 7's last
        write ahead of the first request of a pass started T cycles later; a
        model test shows that check failing with requests from step 0. The
-       interface gives the latency as 957 cycles, ten after the egress
-       write, and ``test=single`` checks that figure.
+       interface gives the latency as 957 cycles, the egress step plus
+       10, and ``test=single`` checks that figure. Since row 33 the
+       figures are T = 968 and 972 cycles.
      - model tests, ``test=single``, ``test=workload``, ``test=frames``
    * - 24
      - With T = 960, ``LANES = 7`` builds and runs, as the interface allows,
