@@ -62,8 +62,12 @@ The sign-off figures come from ``signoff-padding`` and
 reports, ``make targets`` and ``make power-ratios`` on each layout. The new
 netlist placed differently, and global routing ended with 1,984 tracks over
 the derated capacity against 886. Detailed routing cleared them with no
-violation, as before. The skew at SS rose by 6.5 ps, to 7 ps under the target,
-from a wider spread of register arrivals, which was not traced further.
+violation, as before. The skew at SS rose by 6.5 ps, to 7 ps under the
+target. Its ends are the SRAM clock pins, which the tree clocks early on
+purpose for their input hold (the ingress queue at 265.3 ps), and the latest
+registers (the core reset synchronizer and two bank read flags, up to
+318.2 ps). The registers alone span 43.2 ps. Why this tree placed the latest
+registers later than before was not traced.
 ``signoff-coefficients`` ended with SIGNOFF OPEN and the same four checks open
 at ``test=paced96k`` alone::
 
