@@ -87,3 +87,10 @@ In ``signoff-bench``, on the final vectors, every bench run but
 and the faults check caught 5 of 5. The runs took 33.8 s together against the
 limit of 40 s (32.3 s in ``signoff-coefficients``, before the last stimulus),
 so the bench has little room left for more stimulus at this length.
+
+``make signoff`` in a fresh clone of the final sources
+(``coefficient-order-clean``) took 65 minutes and rebuilt the final DEF of
+``coefficient-order`` byte for byte. Its sign-off run ended with SIGNOFF OPEN,
+26 checks passed and the record check 25 of 25 against ``signoff.csv``, and
+``make targets``, ``make power-ratios`` (10.6% and 34.2%), ``make
+equivalence``, ``make scan-shift`` and ``make fourstate`` passed.

@@ -68,17 +68,17 @@ at FF, below the 8 ps that the margin of 10 ps aims to leave. We repeated
 only the ECO stage with a margin of 13 ps (``eco-hold13``) and ran the
 sign-off command's slack check on it.
 
-===========================================  ===============  ===============
+===========================================  =================  =================
 Figure                                       ``route-padding``  ``eco-hold13``
-===========================================  ===============  ===============
-Hold ends repaired by the ECO stage          1,977            4,506
-Hold buffers from the ECO stage              2,020            4,569
-Standard cells                               100,371          102,920
-Hold at FF, ECO report (ps)                  7.9              12.2
-Setup at SS, ECO report (ps)                 38.1             18.3
-Hold at FF, sign-off (ps)                    7.2              9.9
-Setup at SS, sign-off (ps)                   51.4             27.5
-===========================================  ===============  ===============
+===========================================  =================  =================
+Hold ends repaired by the ECO stage          1,977              4,506
+Hold buffers from the ECO stage              2,020              4,569
+Standard cells                               100,371            102,920
+Hold at FF, ECO report (ps)                  7.9                12.2
+Setup at SS, ECO report (ps)                 38.1               18.3
+Hold at FF, sign-off (ps)                    7.2                9.9
+Setup at SS, sign-off (ps)                   51.4               27.5
+===========================================  =================  =================
 
 The extra buffers bought 2.7 ps of hold at a cost of 24 ps of setup. The
 worst setup path became a multiply-add path (``operand_b`` into
