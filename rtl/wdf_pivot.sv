@@ -88,10 +88,11 @@ module wdf_pivot (
   logic        pivot_tiny;
   logic [31:0] table_seed;
 
+  assign pivot_tiny = best_value[30:23] < TINY_FIELD;
+
   wdf_recip_seed u_seed (
     .divisor(best_value),
     .seed(table_seed),
-    .divisor_small(pivot_tiny),
     .divisor_large(),
     .divisor_nan(pivot_nan)
   );

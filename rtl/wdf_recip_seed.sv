@@ -1,10 +1,9 @@
 // Reciprocal seed of a pivot d = 1.m * 2^(E - 127): R = round(2^18 / (512 + 2 * m8 + 1)) from
 // the top 8 mantissa bits, taken at the middle of their interval, gives y0 = R/256 * 2^(126 - E)
-// with the sign of d. Pivots below 2^-60 and from 2^126 up, infinities and NaN are flagged.
+// with the sign of d. Pivots from 2^126 up, infinities and NaN are flagged.
 module wdf_recip_seed (
   input  logic [31:0] divisor,
   output logic [31:0] seed,
-  output logic        divisor_small,
   output logic        divisor_large,
   output logic        divisor_nan
 );
@@ -27,7 +26,6 @@ module wdf_recip_seed (
   assign exponent = divisor[30:23];
   assign entry = SEED_ENTRIES[8 * divisor[22:15] +: 8];
 
-  assign divisor_small = exponent < 8'd67;
   assign divisor_large = exponent >= 8'd253;
   assign divisor_nan = exponent == 8'hff && divisor[22:0] != 23'd0;
   assign seed = divisor_large ? {divisor[31], 31'd0} : {divisor[31], 8'd253 - exponent, entry, 15'd0};
