@@ -121,7 +121,8 @@ early: $(BUILD)/3_3_placed.odb
 		[[ $$status -eq 0 && $$verdict =~ ^SIGNOFF\ (PARTIAL|OPEN) ]]
 
 # The routed layout against the checks that need no simulation: placement, macros, supplies,
-# routes, constraints and slack. A miss passes only where signoff/pending lists it.
+# routes, constraints and slack. A miss passes only where a pending list (tb/pending or
+# signoff/pending) names it.
 ROUTED_CHECKS := placement,macros,grid,routing,antenna,constrained,exceptions,slack
 
 routed: gds

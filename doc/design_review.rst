@@ -2,11 +2,6 @@
 Hasparren-WDF engine design review
 ====================================
 
-The runs named ``test=...`` are the testbench's runs, as listed by their
-plusargs in design.json. The circuit cases (staggered convergence, table ends,
-deep subtrees, the worst case, the transistor pair and the singular Jacobian)
-all run in ``test=circuits``.
-
 Each row is a failing case worked through the plan, with the fix that the
 design now carries or the reason for none. Rows 1 to 16 were found in the plan
 before design work began, and rows 17 to 20 in later changes to the
@@ -20,6 +15,11 @@ freeze. A row marked open has no fix in the design yet, and a
 row of severity none records what was checked in a change without a fault.
 The fixes are described in the document *Hasparren-WDF engine
 specification*.
+
+The runs named ``test=...`` are the testbench's runs, as listed by their
+plusargs in design.json. The circuit cases (staggered convergence, table ends,
+deep subtrees, the worst case, the transistor pair and the singular Jacobian)
+all run in ``test=circuits``.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ specification*.
        nothing. An assertion in ``rtl/wdf_engine.sv`` checks that a lane
        without a sample keeps its read addresses still, and a copy without
        the gate fails it in ``test=single``. The specification lists the
-       113 flops a lane that still run on the lane clock alone (section
+       113 flops of a lane that still run on the lane clock alone (section
        Clock gating).
      - the assertion in every bench run, ``test=idle``,
        ``test=partial16``, gated share on the synthesized
@@ -328,8 +328,8 @@ specification*.
        open in reset and while a pass is in flight, and the sequencer, the
        ingress side array and the channel table have gates above their own.
        Idle is 8.6% and 16 channels 33.1% of full load (run
-       ``gate-two-level``), 9.2% and 33.5% on the final layout (run
-       ``gate-final``), and 99.4% of the flops are behind gates.
+       ``gate-two-level``), 9.2% and 33.5% on the layout of run
+       ``gate-final``, and 99.4% of the flops are behind gates.
      - ``make power-ratios``, ``make targets``
    * - 28
      - With the lane gates in, the registers' clock arrivals at SS span

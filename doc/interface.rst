@@ -150,8 +150,9 @@ Lane 0 reaches step 0 seven cycles after that edge, writes the beat at step
 962, and the beat reaches the port three cycles after the write, so the
 latency is the egress step plus 10, whatever T is. The testbench's
 ``test=single`` run checks this
-latency (figure ``bench_latency_cycles``, 972, of
-``signoff run signoff/wdf_engine.toml --only lock,design,bench``).
+latency (figure ``bench_latency_cycles`` of
+``signoff run signoff/wdf_engine.toml --only lock,design,bench``, 972 in the
+sign-off run ``signoff-coefficients``).
 
 With every pass full, the engine needs T/L cycles per sample, 322.7 at L = 3.
 A frame of 64 channels takes ``ceil(64/3) = 22`` passes, 21,296 core cycles,

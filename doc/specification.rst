@@ -137,7 +137,10 @@ core cycles, so 64 channels run at frame rates up to about 49.3 kHz
 (1.05 GHz / 21,296). A 96 kHz frame lasts 10,937 core cycles, which covers the
 11 passes (10,648 cycles) of 32 channels. 64 channels at 96 kHz must fit in
 11 passes per frame, which takes six lanes, and six lanes do not fit the cell
-budget (see `Cell budget`_). The testbench's paced run at 96 kHz
+budget (see `Cell budget`_). A shorter program cannot make up for it. At
+three lanes the 22 passes would need T of at most 497, fewer cycles than the
+848 operations that each lane issues in a pass through its one multiply-add
+port. The testbench's paced run at 96 kHz
 (``test=paced96k``) therefore fails at L = 3 and is listed as open in
 ``tb/pending``. The paced run of 32 channels (every other one) at 96 kHz,
 ``test=paced32``, checks the tight case that three lanes do carry. The last
@@ -966,21 +969,23 @@ tree after the tree is built, 4 ps ahead of the mean register arrival (a
 15 ps lead gave 64.2 ps of skew with the lane gates in). The target check
 (``make targets``) takes the clock arrivals without derates over every
 register and SRAM clock pin, and gives on the final layout (run
-``stage-gates``):
+``coefficient-order``):
 
 =========================  ===========  ===========  ========
 Figure                     SS           FF           Target
 =========================  ===========  ===========  ========
-Insertion delay            312.4 ps     171.5 ps     380 ps
-Skew                       50.4 ps      29.4 ps      60 ps
-Insertion with 5% OCV      328.0 ps     180.1 ps     none
-Skew with 5% OCV           99.5 ps      53.6 ps      none
+Insertion delay            318.2 ps     177.7 ps     380 ps
+Skew                       52.9 ps      28.2 ps      60 ps
+Insertion with 5% OCV      334.1 ps     186.6 ps     none
+Skew with 5% OCV           92.0 ps      51.5 ps      none
 =========================  ===========  ===========  ========
 
 The gates on the lanes' stage registers widened the skew at SS from 44.4 ps
-(run ``gate-final``) to 50.4 ps. The earliest registers are now words of a
-lane's register file, below two gates, and the latest are ungated ingress
-flops.
+(run ``gate-final``) to 50.4 ps (run ``stage-gates``), and the netlist of
+T = 968 placed differently and gives 52.9 ps. Its ends are the SRAM clock
+pins, which the tree clocks early for their input hold (the ingress queue at
+265.3 ps), and the core reset synchronizer and two bank read flags (up to
+318.2 ps). The registers alone span 43.2 ps.
 
 The derated skew is the latest late arrival less the earliest early one,
 with no pessimism removed, and is printed for information. Clock gates' own
@@ -1009,28 +1014,31 @@ of which 44,771 were registers (run ``synth-l6``). At L = 3 synthesis gave
 83,529 cells with 25,194 registers (run ``place-l3``), and 82,815 cells after
 the decode moved a cycle ahead (run ``place-l3-repair``, 96,154 cells placed).
 With the multiply-add and align stages behind clock gates, their load-enable
-multiplexers went, and synthesis gives 81,333 cells (run ``stage-gates``,
-99,314 cells placed after routing). L = 3 comes nearest 80,000 cells, so it is the default of ``LANES`` in
+multiplexers went, and synthesis gave 81,333 cells (run ``stage-gates``,
+99,314 cells placed after routing). The program of T = 968 synthesizes to
+81,489 cells (run ``coefficient-order``, 98,402 cells placed after routing).
+L = 3 comes nearest 80,000 cells, so it is the default of ``LANES`` in
 ``rtl/wdf_engine.sv``. What this costs in frame rate is derived in
 `Program length`_.
 
-A Yosys synthesis of one lane alone counts about 24,600 cells:
+Each lane adds about 21,600 cells to the synthesized netlist (run
+``synth-lanes``, cells against lane count from 3 to 8):
 
-=========================  ======
-Unit                       Cells
-=========================  ======
-Register file              9,200
-FMA                        5,500
-Align unit                 2,200
-Pivot                      1,300
-Decode                     470
-Rest of the lane           5,900
-=========================  ======
+=========================================  ======
+Unit                                       Cells
+=========================================  ======
+Register file                              9,014
+Bank captures, operand selection, control  5,700
+FMA                                        3,300
+Align unit                                 1,900
+Pivot unit, decoder and the rest           1,700
+=========================================  ======
 
 The register file of 121 words is 3,872 flops per lane, and with its three
 read ports it is the largest unit. The plan's 12,000 cells per lane predate
-it (see `Register file`_). Six lanes of the current RTL synthesize to
-146,280 cells (run ``synth-lanes``). The file alone does not explain the gap.
+it (see `Register file`_). Six lanes of the RTL with the gated stages
+(T = 952) synthesize to 146,280 cells (run ``synth-lanes``). The file alone
+does not explain the gap.
 In a synthesis trial with the file cut to the plan's 81 words and a third read
 port replaced by a capture register, six lanes still came to 128,814 cells
 (run ``synth-file81-ports2``), about 18,500 a lane (run record *Lane count from the first synthesis*,

@@ -41,7 +41,7 @@ Run                          Stage         WNS (ps)    TNS (ns)    Hold (ps)   O
 ===========================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
-included); the area is the placed cells' and macros' area from the placement
+included). The area is the placed cells' and macros' area from the placement
 report, except for ``synth-l6``, whose figure is the synthesized area. The
 three synthesis trials give synthesized cells at six lanes without the macros.
 
@@ -82,10 +82,12 @@ Records
   and ``make signoff`` in a fresh clone of it (``stage-gates-clean``).
 - ``mutants_seeds.rst``: new stimulus for the survivors of the default and
   seeded mutant draws on the gated lane stages (scratch runs without
-  ``test=paced96k``), and the same check as a CI step (``mutants-ci``).
+  ``test=paced96k``), the same check as a CI step (``mutants-ci``), and the
+  ``--seed 3`` draw, last on the program of T = 968.
 - ``coefficient_order.rst``: the sweeps gave slot s the adaptor coefficient
-  of slot s + 4; the program now reads them in order and T is 968
-  (``coefficient-order``, ``signoff-coefficients``, ``signoff-bench``).
+  of slot s + 4. The program now reads them in order and T is 968
+  (``coefficient-order``, ``signoff-coefficients``, ``signoff-bench``), and
+  ``make signoff`` in a fresh clone of it (``coefficient-order-clean``).
 - ``interface_read.rst``: the interface document read against the RTL and
   the model, with four sentences and the model's cycle estimate corrected.
 - ``route_congestion.rst``: the global-route overflow traced to short nets
