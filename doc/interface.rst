@@ -291,9 +291,18 @@ Requests that meet
    * - An APB memory access and lane requests on one bank
      - Lanes have priority. The APB access takes a cycle in which no lane
        requests the bank, and a write, which rewrites the whole macro row with
-       the new word merged, takes a second such cycle. It waits at most one
-       pass. If a lane writes the same row between the two, the access starts
-       over, so the lane's words are kept.
+       the new word merged, takes a second such cycle at least three cycles
+       later. If a lane writes the same row between the two, the access starts
+       over, so the lane's words are kept. A lane writes a row at most once in
+       a pass, so an access starts over at most once. At L = 3 no bank is
+       requested for more than three cycles in a row, and an access waits at
+       its bank at most 3 core cycles for a read and 6 for a write, a start-over
+       included. With the clocks at 1.05 GHz and 100 MHz, an access to a
+       memory window therefore ends at most six ``apb_clk`` cycles after its
+       setup phase starts (figure ``bench_apb_wait_max`` of the testbench).
+       The figures for other values of L come from
+       ``python3 tests/model/test_bank_wait.py``, and every L waits less than
+       a pass.
    * - The host rewrites words of a coefficient block, a table or an adaptor
        set that a pass is using
      - Per word, a lane reads either the old or the new word, and the order

@@ -90,6 +90,10 @@ Records
   ``make signoff`` in a fresh clone of it (``coefficient-order-clean``).
 - ``interface_read.rst``: the interface document read against the RTL and
   the model, with four sentences and the model's cycle estimate corrected.
+- ``apb_wait.rst``: the bound on an APB memory access's wait at a bank,
+  derived from the program's schedule (six ``apb_clk`` cycles at L = 3, where
+  the interface had said one pass), a testbench check on every memory access,
+  and a ``STATUS`` read with 129 egress beats waiting.
 - ``route_congestion.rst``: the global-route overflow traced to short nets
   among the densest lane cells, and a site of padding beside every cell that
   took it from 3,261 to 886 tracks (``route-padding``, ``signoff-padding``,

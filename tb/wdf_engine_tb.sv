@@ -18,6 +18,16 @@ module wdf_engine_tb;
   // lone sample, ingress to egress
   localparam int LONE_LATENCY = 972;
 
+  // Aim of the host accesses at full load. While the ingress queue is full, in_ready rises as a
+  // pass takes its samples, and lane 0's request of step t reaches its bank LAUNCH_TO_BANK + t
+  // cycles later. An access reaches its bank about APB_TO_BANK cycles after it is started. The
+  // steps are those of the program listing. A wrong aim moves the accesses off the lanes'
+  // requests but weakens no check.
+  localparam int LAUNCH_TO_BANK = 3;
+  localparam int APB_TO_BANK = 10;
+  localparam int WARM_WRITE_STEP = 766;
+  localparam int STATE_WRITE_STEPS [8] = '{912, 914, 916, 926, 944, 946, 948, 958};
+
   // script operations
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -39,7 +49,10 @@ module wdf_engine_tb;
   localparam logic [15:0] NONCONV0_REG = 16'h0020;
   localparam logic [15:0] NONCONV1_REG = 16'h0024;
   localparam logic [15:0] CHAN_REG = 16'h0100;
+  localparam logic [15:0] COEF_WINDOW = 16'h2000;
+  localparam logic [15:0] TABLE_WINDOW = 16'h4000;
   localparam logic [15:0] STATE_WINDOW = 16'h8000;
+  localparam logic [15:0] WARM_WINDOW = 16'hA000;
   localparam logic [31:0] ID_BASE = 32'h5744_0000;
   localparam logic [31:0] STATUS_IDLE_MASK = 32'h00FF_FF01;
 
@@ -371,6 +384,53 @@ module wdf_engine_tb;
   bit response_done;
   real request_start;
 
+  // APB memory accesses: apb_clk edges from the setup phase to the edge that ends the transfer
+  int apb_wait_bound = 0;
+  int apb_wait_max = 0;
+  int memory_accesses = 0;
+
+  function automatic bit memory_window(input logic [15:0] address);
+    return address >= 16'h2000 && address < 16'hA800 && address[1:0] == 2'b00;
+  endfunction
+
+  // Accesses near a reset wait for the synchronizers as well and are left out.
+  task automatic note_memory_wait(input bit write, input logic [15:0] address, input int cycles,
+                                  input bit error);
+    if (!memory_window(address) || error || !core_rst_n || !apb_rst_n
+        || core_reset_at >= request_start || apb_reset_at >= request_start
+        || request_start < core_release_at + 4.0 * APB_PERIOD_NS
+        || request_start < apb_release_at + 4.0 * APB_PERIOD_NS) begin
+      return;
+    end
+    memory_accesses = memory_accesses + 1;
+    if (cycles > apb_wait_max) begin
+      apb_wait_max = cycles;
+    end
+    if (apb_wait_bound > 0 && cycles > apb_wait_bound) begin
+      fail($sformatf("APB %s of %h took %0d apb_clk cycles, more than the bound of %0d",
+                     write ? "write" : "read", address, cycles, apb_wait_bound));
+    end
+  endtask
+
+  // apb_clk cycles of a memory access, at most. The edge that ends the setup phase flips the
+  // request toggle. From there to the acknowledge toggle a write with its bank free takes 11
+  // core cycles at most (the request synchronizer, the access start, the memory sequencer and
+  // the bank group), and tests/model/test_bank_wait.py gives the longest wait of a write at the
+  // bank for each lane count, start-over included. The acknowledge synchronizer takes it on
+  // the first apb_clk edge after that, and its second edge, the pready register and the edge
+  // that ends the transfer follow. A read takes one cycle less at the bank.
+  function automatic int memory_wait_bound(input int lane_count);
+    int bank_wait;
+    case (lane_count)
+      3: bank_wait = 6;
+      4: bank_wait = 7;
+      5: bank_wait = 13;
+      6: bank_wait = 14;
+      default: bank_wait = 56;
+    endcase
+    return 5 + int'($floor(real'(11 + bank_wait) * core_period_ns / APB_PERIOD_NS));
+  endfunction
+
   // A transfer starts at once and ends after the edge that completes it, or when the APB reset
   // cuts it off. The bus is driven 1 ns after apb_clk edges with blocking assignments: Verilator
   // reorders nonblocking ones from one process when a transfer follows another in the same step.
@@ -417,6 +477,7 @@ module wdf_engine_tb;
             response_error = apb_pslverr;
             response_done = 1'b1;
             progress_cycle = core_cycle;
+            note_memory_wait(request_write, request_address, waited + 2, apb_pslverr);
             break;
           end
           waited = waited + 1;
@@ -609,6 +670,173 @@ module wdf_engine_tb;
     end
   endtask
 
+  // pass launches, seen as in_ready rising again while the ingress queue is full
+  longint launch_cycle = -1;
+  int launch_count = 0;
+  longint ingress_full_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (in_valid && !in_ready) begin
+      ingress_full_cycles = ingress_full_cycles + 1;
+    end else if (in_ready) begin
+      if (ingress_full_cycles > 0) begin
+        launch_cycle = core_cycle;
+        launch_count = launch_count + 1;
+      end
+      ingress_full_cycles = 0;
+    end
+  end
+
+  function automatic longint pass_quiet_cycles();
+    return longint'(program_length + lanes + 20);
+  endfunction
+
+  task automatic start_at(input longint cycle);
+    while (core_cycle < cycle) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic read_word(input logic [15:0] address, output logic [31:0] rdata, input string what);
+    bit error;
+    bit done;
+    apb_transfer(1'b0, address, 32'h0, rdata, error, done);
+    if (!done || error) begin
+      fail($sformatf("%s: read of %h ended with pslverr %b", what, address, error));
+    end
+  endtask
+
+  // Host accesses in every pass while the lanes use the same banks, until the egress queue is
+  // full and the passes stop. Words that no lane writes are read and written with their own
+  // value, and so is the structure word of channel 0, whose warm-start row lane 0 writes at
+  // step 766 in every pass that starts a frame, so that the write meets the lane's write of
+  // its row and must start over. A state word of channel 0 is read as lane 0 writes its row.
+  task automatic banks_at_full_load();
+    string what;
+    logic [15:0] coef_address [4];
+    logic [15:0] table_address [4];
+    logic [15:0] warm_address;
+    logic [31:0] coef_word [4];
+    logic [31:0] table_word [4];
+    logic [31:0] warm_word;
+    logic [31:0] rdata;
+    longint launch;
+    int seen;
+    int offset;
+    int bank;
+    int passes;
+
+    what = "host accesses at full load";
+    warm_address = WARM_WINDOW + 16'h0010;
+    for (int index = 0; index < 4; index++) begin
+      coef_address[index] = COEF_WINDOW + 16'(4 * index);
+      table_address[index] = TABLE_WINDOW + 16'(4 * (4 * (256 * index + 6) + 3));
+      read_word(coef_address[index], coef_word[index], what);
+      read_word(table_address[index], table_word[index], what);
+    end
+    read_word(warm_address, warm_word, what);
+
+    passes = 0;
+    seen = launch_count;
+    forever begin
+      while (launch_count == seen && ingress_full_cycles <= pass_quiet_cycles()) begin
+        @(posedge core_clk);
+      end
+      if (launch_count == seen) begin
+        break;
+      end
+      seen = launch_count;
+      launch = launch_cycle + LAUNCH_TO_BANK - APB_TO_BANK;
+      offset = (5 * passes) % 17 - 8;
+      bank = passes % 4;
+
+      // adaptor coefficients in the up-sweep
+      start_at(launch + 30 + offset);
+      read_word(table_address[bank], rdata, what);
+      if (rdata !== table_word[bank]) begin
+        fail($sformatf("%s: table word %h reads %h, was %h", what, table_address[bank], rdata,
+                       table_word[bank]));
+      end
+      start_at(launch + 100 + offset);
+      apb_write_check(table_address[bank], table_word[bank], 1'b0, what);
+
+      // channel 0's warm-start row as lane 0 writes it
+      start_at(launch + WARM_WRITE_STEP - 2 + offset);
+      apb_write_check(warm_address, warm_word, 1'b0, what);
+
+      // root coefficients in the reflection
+      start_at(launch + 830 + offset);
+      read_word(coef_address[bank], rdata, what);
+      if (rdata !== coef_word[bank]) begin
+        fail($sformatf("%s: coefficient word %h reads %h, was %h", what, coef_address[bank], rdata,
+                       coef_word[bank]));
+      end
+
+      // channel 0's state row as lane 0 writes it; the old or the new word may come back
+      start_at(launch + STATE_WRITE_STEPS[passes % 8] + offset);
+      read_word(STATE_WINDOW + 16'(4 * (16 + 8 * ((passes % 8) / 4) + passes % 4)), rdata, what);
+      passes = passes + 1;
+    end
+
+    read_word(warm_address, rdata, what);
+    if (rdata !== warm_word) begin
+      fail($sformatf("%s: structure word %h reads %h, was %h", what, warm_address, rdata, warm_word));
+    end
+    for (int index = 0; index < 4; index++) begin
+      read_word(coef_address[index], rdata, what);
+      if (rdata !== coef_word[index]) begin
+        fail($sformatf("%s: coefficient word %h reads %h after the lap, was %h", what,
+                       coef_address[index], rdata, coef_word[index]));
+      end
+    end
+    if (passes < 16) begin
+      fail($sformatf("%s: only %0d passes seen while the ingress queue was full", what, passes));
+    end
+    $display("host accesses in %0d passes at full load", passes);
+  endtask
+
+  // With out_ready low, the egress queue full and the ingress queue full for longer than a pass,
+  // no pass is in flight, so every sample accepted and not delivered waits in one of the queues.
+  // STATUS must then count 128 in the ingress queue, and in the egress queue the rest, which is
+  // the queue's 128 and the beat offered at the port.
+  task automatic check_full_egress_status();
+    string what;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    int accepted;
+    int delivered;
+    int waiting;
+
+    what = "STATUS with both queues full";
+    if (egress_total != beat_total) begin
+      fail($sformatf("%s: %0d egress beats for %0d ingress beats, the bench cannot count the queues",
+                     what, egress_total, beat_total));
+    end
+    while (ingress_full_cycles <= pass_quiet_cycles() && !out_ready) begin
+      @(posedge core_clk);
+    end
+    if (out_ready || ready_left < 200 || !out_valid) begin
+      fail($sformatf("%s: out_ready %b, out_valid %b with %0d cycles of the low run left", what,
+                     out_ready, out_valid, ready_left));
+    end
+    accepted = in_next;
+    delivered = egress_count;
+    apb_transfer(1'b0, STATUS_REG, 32'h0, rdata, error, done);
+    if (!done || in_next != accepted || egress_count != delivered || in_ready || out_ready) begin
+      fail($sformatf("%s: the queues moved during the read", what));
+    end
+    waiting = accepted - delivered - 128;
+    $display("%s: %h, %0d accepted, %0d delivered", what, rdata, accepted, delivered);
+    if (error || rdata !== {8'd0, 8'(waiting), 8'd128, 8'd0}) begin
+      fail($sformatf("%s: reads %h with pslverr %b, expected BUSY 0, 128 queued and %0d waiting", what,
+                     rdata, error, waiting));
+    end
+    if (waiting != 129) begin
+      fail($sformatf("%s: %0d beats wait at egress, the full queue holds 129", what, waiting));
+    end
+  endtask
+
   // script player; reset_kind[h] fires in the traffic of send number reset_send[h], in order
 
   task automatic play(input string name, input reset_kind_t reset_kind [2], input int reset_send [2],
@@ -653,6 +881,10 @@ module wdf_engine_tb;
               return;
             end
             hook = hook + 1;
+          end
+          if (test_name == "backpressure" && sends == 1) begin
+            banks_at_full_load();
+            check_full_egress_status();
           end
           wait_egress(int'(data));
         end
@@ -1343,6 +1575,7 @@ module wdf_engine_tb;
     power_on_reset();
     read_identity();
     $display("lanes %0d, program length %0d", lanes, program_length);
+    apb_wait_bound = memory_wait_bound(lanes);
 
     // plan of the run
     plan_length = 1;
@@ -1401,6 +1634,10 @@ module wdf_engine_tb;
       default: ;
     endcase
 
+    if (memory_accesses > 0) begin
+      $display("%0d memory accesses, bound %0d apb_clk cycles", memory_accesses, apb_wait_bound);
+      $display("FIGURE apb_wait_max %0d", apb_wait_max);
+    end
     $display("%0d core cycles", core_cycle);
     $display("BENCH PASS");
     $finish;
