@@ -86,3 +86,23 @@ before and after the change alike). Run alone and in turn, the bench binaries
 took 6.1 to 6.8 s for ``test=backpressure`` before the change and 6.2 to 6.9 s
 after it. The bound is checked only at L = 3 and 0.952 ns, the only build that
 the bench runs. Register accesses and accesses near a reset are not timed.
+
+Sign-off
+--------
+
+The layout did not change: the synthesized netlist and final DEF of the
+clean-clone CI run ``ci-apb-wait`` (commit ``e0f26d8``, 26.5 minutes) match
+those of ``coefficient-order`` byte for byte. The whole sign-off run on that
+layout with the new bench (``signoff-apb-wait``, ``--record``, 32 minutes at
+8 threads) ends as ``signoff-coefficients`` did, with one figure more::
+
+    OPEN  bench        14 of 15 items passed, 84 s
+    OPEN  gatesim      20 of 22 items passed, 1622 s
+    PASS  faults       5 of 5 items passed, 183 s
+    figures: ... bench_apb_wait_max=6 ... setup_slack_ns=0.052021 hold_slack_ns=0.007353 ...
+    SIGNOFF OPEN wdf_engine (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+The bench and both netlists fail only at ``test=paced96k``. In ``ci-apb-wait``
+the coverage and default mutant draw on the copy without that run read 100%
+of lines (2,051) and branches (1,307) and caught 30 of 30 and 18 of 20, with
+survivors 100 and 107 as before.

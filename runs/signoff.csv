@@ -1,4 +1,5 @@
 name,figure,value
+wdf_engine,bench_apb_wait_max,6
 wdf_engine,bench_cycles,63895
 wdf_engine,bench_frame_backlog,0
 wdf_engine,bench_frame_margin_cycles,281
