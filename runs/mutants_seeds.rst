@@ -259,3 +259,71 @@ slot 0's coefficient from step 656 to its use at step 797. A host read of a
 table row in that window, on a series-fed diode channel on every lane,
 catches it (``test=circuits``, beat 164), while the vectors of before pass it.
 Coverage read 100% of lines and branches on the same copy.
+
+Seed 4
+------
+
+The draw with ``--seed 4`` on the scratch copy without ``test=paced96k``
+caught 29 of 30 and 20 of 20. The survivor was lane 1's capture register for
+state bank 0, half 0, with its gate enable stuck at 0::
+
+    survivor 29 (all): rtl/wdf_lane.sv:864: g_lane[1].u_lane.bank_capture[0].state_half[0].u_gate.enable stuck at 0
+
+That half holds the states of slots 0, 8, 16 and 24, all on root port 0. The
+lower halves of the four banks serve root ports 0 to 3, which are the ports
+that can be nonlinear, and the bench kept its capacitors and inductors on
+ports 4 to 7 nearly everywhere. Lane 1 got a reactive element on a linear
+port 0 to 3 in only one sample, channel 24 of the series-fed pass (capacitor
+on slot 8), in a single frame whose state starts at zero, which the register
+also holds, and no run read that channel's states back. On lanes 0 and 2 the
+lower halves were shown only by host reads of the states of the full-subtree
+channels 3 and 63, on slots of junction ports that the root does not use.
+
+We replayed the fault on the model for each of the 24 such registers (three
+lanes, four banks, two halves): the half keeps its reset value of zero, the
+lane is the sample's position in its pass, and a register counts as shown
+when any bench scenario's egress beats or APB read data differ. The vectors
+of before missed 4 of 24, the lower halves of all four banks on lane 1, and
+showed no lower half in an egress beat on any lane.
+
+``test=circuits`` now ends with six channels of two new circuits, each a
+junction beside reactive subtrees at one node. One has its diode on port 3,
+an RC source on port 0 with the capacitor on slot 8, a capacitor on slot 1
+and a series inductor on slot 2. The other has its diode on port 0, a series
+coupling capacitor on slot 9, an inductor on slot 2 and a capacitor on slot 3.
+Their states are settled at constant excitations before the run, so even the
+first frame reads nonzero states. Three frames of the six channels make two
+passes each, so both circuits run on every lane, and every state is read
+back at the end. Probes give the voltages across slots 8, 2 and 3. Only the
+circuits vectors changed, 18 new samples and 478 new APB lines.
+
+===========================================  ==================  ==================
+                                             Vectors of before   New vectors
+===========================================  ==================  ==================
+Model replay, registers never shown          4 of 24             0 of 24
+Model replay, lower halves shown in beats    0 of 12             12 of 12
+Fault planted in lane 1 only, by hand        passes              fails at beat 166
+``--seed 4`` draw, all and control           29 of 30, 20 of 20  30 of 30, 20 of 20
+===========================================  ==================  ==================
+
+The planted fault gates the enable with a parameter that only lane 1's
+instance sets, in a scratch copy of the RTL, and ``test=circuits`` then
+stops with::
+
+    BENCH FAIL circuits: egress beat 166 is 3e46f7783e150cee frame 0, expected 3e30e1bc3e4470ee frame 0
+
+The new channels are within 8e-7 of the float64 reference. With the new
+stimulus the draw caught survivor 29 in ``test=circuits``, and the coverage
+check read 100% of 2,051 lines and 1,307 branches. Sign-off's bench check
+passed every run but ``test=paced96k`` in 31.3 s of run walltime, against
+30.8 s for the sources of before timed back to back on the same machine (a
+first timing, on a loaded machine, gave 38.6 s).
+
+The default draw on the same copy caught 30 of 30 and 18 of 20, with the two
+control survivors listed above (lane 1's ``first_out`` set in reset and a
+state bank's output register also loaded on a write).
+
+The replay is a scratch script and is not in the repository. It models only
+this fault, stuck at 0 over both the read capture and the down-sweep merge,
+and not an enable stuck at 1 or one term of it alone. We did not plant the
+fault on another lane or bank in the RTL, so the other 23 rest on the replay.

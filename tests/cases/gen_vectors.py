@@ -327,6 +327,28 @@ def series_fed():
                    probes=(1, PROBE_SLOT), warm=(0.0, 0.65, 0.0, 0.0))
 
 
+def subtrees_below_port3():
+    # Diode on port 3, with an RC source on port 0, a capacitor on port 1 and an inductor in
+    # series with a resistor fed from e1 on port 2, all at one node. Its reactive slots 8, 1 and
+    # 2 use the state halves of slots 0, 1 and 2 modulo 8.
+    return Circuit("diode beside reactive subtrees on ports 0 to 2",
+                   {0: (1, 0), 1: (1, 0), 2: (1, 0), 3: (1, 0)},
+                   {0: [Slot(source0(1000.0)), Slot(capacitor(47e-9))], 1: [Slot(capacitor(10e-9))],
+                    2: [Slot(inductor(10e-3), parallel=False), Slot(source1(2200.0))]},
+                   {3}, probes=(PROBE_SLOT + 8, PROBE_SLOT + 2))
+
+
+def subtrees_below_port0():
+    # Diode on port 0, fed on port 1 through a series coupling capacitor, with an inductor on
+    # port 2 and a capacitor beside a resistor fed from e1 on port 3. Its reactive slots 9, 2 and
+    # 3 use the state halves of slots 1, 2 and 3 modulo 8.
+    return Circuit("diode beside reactive subtrees on ports 1 to 3",
+                   {0: (1, 0), 1: (1, 0), 2: (1, 0), 3: (1, 0)},
+                   {1: [Slot(source0(1000.0), parallel=False), Slot(capacitor(100e-9))],
+                    2: [Slot(inductor(4.7e-3))], 3: [Slot(capacitor(22e-9)), Slot(source1(4700.0))]},
+                   {0}, probes=(0, PROBE_SLOT + 3))
+
+
 def worst_case(scale=1.0):
     # Two clamp diodes and a transistor with four linear ports of four levels each. The chains
     # under the junction ports fill the remaining slots, so every slot of the channel is swept.
@@ -823,6 +845,24 @@ def scenario_circuits(builder):
         raise SystemExit(f"{builder.name}: pass at cycle {start}, slot 0 held from step {read}"
                          f" to {request}")
     final_reads(builder, [25])
+
+    # Reactive elements on linear root ports 0 to 3, whose states use the lower halves of the
+    # state rows, in both circuits on every lane. Each frame fills two passes, one per circuit.
+    for channel in channels:
+        builder.write(CHAN + 4 * channel, 0)
+    channels = list(range(26, 32))
+    for channel in channels:
+        if channel < 29:
+            circuit, block = subtrees_below_port3(), 12
+        else:
+            circuit, block = subtrees_below_port0(), 13
+        builder.circuit(channel, settle(circuit, devices, builder.couples, 1.0, 2.0), block, block)
+
+    def swing(channel, frame):
+        return 1.0 + 1.5 * math.sin(0.8 * frame + 0.3 * channel), 2.0 - 0.5 * math.cos(0.6 * frame)
+
+    builder.send(frames_of(channels, 3, swing))
+    final_reads(builder, channels)
 
 
 def scenario_specials(builder):
