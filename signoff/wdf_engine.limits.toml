@@ -79,3 +79,9 @@ max = 1024
 figure = "bench_lanes"
 min = 3
 max = 8
+
+# outline frozen with the RTL: 253.530 x 169.020 um, 1.5:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 42851.0
+max = 42852.5
