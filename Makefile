@@ -88,29 +88,16 @@ model-tests:
 signoff-sources:
 	$(SIGNOFF) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_sources
 
-# Coverage and mutants on a copy of the sources without the 96 kHz run. Both checks need every
-# bench run to pass with no mutant on, and that run fails at three lanes (tb/pending). The copy
-# has no pending list, so any other failing run, a coverage shortfall or too many survivors fail
-# the target. The project's own configuration still leaves both checks unjudged.
-MUTANTS_SOURCES := $(BUILD)/mutants_sources
-MUTANTS_LEFT_OUT := +test=paced96k
-
+# The source checks again with coverage and mutants, which repeat every bench run many times.
+# CI runs this beside the routing, and every line of the two checks must pass.
 .PHONY: mutants
 mutants:
 	@mkdir -p $(LOGS)
-	rm -rf $(MUTANTS_SOURCES)
-	mkdir -p $(MUTANTS_SOURCES)
-	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(MUTANTS_SOURCES)
-	python3 -c 'import json, sys; path, run = sys.argv[1:]; design = json.load(open(path)); \
-		runs = design["bench"]["plusargs"]; assert runs.count(run) == 1, run + " is not a bench run"; \
-		runs.remove(run); json.dump(design, open(path, "w"), indent=2)' \
-		$(MUTANTS_SOURCES)/design.json "$(MUTANTS_LEFT_OUT)"
-	: > $(MUTANTS_SOURCES)/tb/pending
-	cd $(MUTANTS_SOURCES) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only coverage,mutants \
-		--out $(abspath $(BUILD))/signoff_mutants 2>&1 | tee $(abspath $(LOGS))/mutants.log; \
+	$(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants 2>&1 \
+		| tee $(LOGS)/mutants.log; \
 		status=$${PIPESTATUS[0]}; \
-		[[ $$status -eq 0 ]] && grep -q '^PASS  coverage' $(abspath $(LOGS))/mutants.log \
-		&& grep -q '^PASS  mutants' $(abspath $(LOGS))/mutants.log
+		[[ $$status -eq 0 ]] && grep -q '^PASS  coverage' $(LOGS)/mutants.log \
+		&& grep -q '^PASS  mutants' $(LOGS)/mutants.log
 
 # constraints and taps of the placed design; the best verdict here is SIGNOFF PARTIAL
 early: $(BUILD)/3_3_placed.odb

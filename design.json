@@ -78,7 +78,7 @@
       "+test=resets +seed=1",
       "+test=backpressure",
       "+test=frames",
-      "+test=paced96k",
+      "+test=paced_throughput",
       "+test=paced32",
       "+test=circuits",
       "+test=edges"

@@ -1474,8 +1474,18 @@ module wdf_engine_tb;
     end
   endtask
 
+  // frames offered at the specified interval, so that the vectors match the lane count
+  task automatic check_frame_interval(longint interval);
+    for (int frame = 1; frame < frame_starts; frame++) begin
+      if (frame_offer_cycle[frame] - frame_offer_cycle[frame - 1] != interval) begin
+        fail($sformatf("frame %0d offered %0d cycles after frame %0d, the throughput gives %0d", frame,
+                       frame_offer_cycle[frame] - frame_offer_cycle[frame - 1], frame - 1, interval));
+      end
+    end
+  endtask
+
   // every beat of a frame leaves before the next frame's first beat is offered
-  task automatic check_frame_margin();
+  task automatic check_frame_margin(string figure);
     longint margin;
     longint least;
     if (egress_count != in_next) begin
@@ -1492,7 +1502,7 @@ module wdf_engine_tb;
         least = margin;
       end
     end
-    $display("FIGURE frame_margin_cycles %0d", least);
+    $display("FIGURE %s %0d", figure, least);
   endtask
 
   // each lone sample, taken while the engine is empty, leaves after the fixed latency
@@ -1588,7 +1598,7 @@ module wdf_engine_tb;
       "single": plan_scenario[0] = "single";
       "backpressure": plan_scenario[0] = "backpressure";
       "frames": plan_scenario[0] = "frames";
-      "paced96k": plan_scenario[0] = "rate96k";
+      "paced_throughput": plan_scenario[0] = "paced_throughput";
       "paced32": plan_scenario[0] = "rate96k32";
       "edges": plan_scenario[0] = "edges";
       "circuits": begin
@@ -1624,10 +1634,15 @@ module wdf_engine_tb;
 
     case (test_name)
       "workload": report_sample_cycles();
-      "partial16", "paced96k": check_paced();
+      "partial16": check_paced();
       "paced32": begin
         check_paced();
-        check_frame_margin();
+        check_frame_margin("frame_margin_cycles");
+      end
+      "paced_throughput": begin
+        check_frame_interval((64 * 1024 + lanes - 1) / lanes);
+        check_paced();
+        check_frame_margin("throughput_frame_margin_cycles");
       end
       "single": check_single();
       "frames": check_launch_spacing();

@@ -1495,13 +1495,16 @@ def scenario_fullload(builder):
     final_reads(builder, [0, 63])
 
 
-def scenario_rate96k(builder):
+def throughput_frame_cycles(lanes):
+    # one frame of 64 channels at the specified 1,024 / L cycles a channel sample
+    return math.ceil(64 * 1024 / lanes)
+
+
+def scenario_paced_throughput(builder):
     channels = list(range(64))
     load_channels(builder, channels)
     builder.write(CTRL, 1)
-    builder.mark(1)
-    builder.send(frames_of(channels, 3, sine(2.0, 1000.0), pace=FRAME_CYCLES))
-    builder.mark(2)
+    builder.send(frames_of(channels, 3, sine(2.0, 1000.0), pace=throughput_frame_cycles(builder.lanes)))
     final_reads(builder, [0, 63])
 
 
@@ -1570,7 +1573,7 @@ SCENARIOS = {
     "frames": scenario_frames,
     "backpressure": scenario_backpressure,
     "fullload": scenario_fullload,
-    "rate96k": scenario_rate96k,
+    "paced_throughput": scenario_paced_throughput,
     "rate96k32": scenario_rate96k32,
     "partial16": scenario_partial16,
     "idle": scenario_idle,
