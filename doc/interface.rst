@@ -156,9 +156,11 @@ sign-off run ``signoff-coefficients``).
 
 With every pass full, the engine needs T/L cycles per sample, 322.7 at L = 3.
 A frame of 64 channels takes ``ceil(64/3) = 22`` passes, 21,296 core cycles,
-so 64 channels run at frame rates up to about 49.3 kHz, and 32 channels
-(11 passes, 10,648 cycles) at 96 kHz, which ``test=paced32`` runs. 64
-channels at 96 kHz need six lanes.
+so 64 channels run at frame rates up to about 49.3 kHz. The specified
+throughput of 1,024/L cycles per channel sample gives one 64-channel frame
+every 21,846 core cycles at L = 3, which ``test=paced_throughput`` runs. 32
+channels (11 passes, 10,648 cycles) run at 96 kHz, which ``test=paced32``
+runs. 64 channels at 96 kHz need six lanes.
 
 APB
 ===

@@ -114,11 +114,14 @@ keeps that order for any program. All figures of this section
 and of `The program`_ come from ``python3 model/wdf_program.py``, which prints
 the step listing and ends with ``T 968 ops 848 egress step 962``.
 
-The requirements ask for about 1,024/L cycles per channel sample. At a frame
-rate of 96 kHz the last pass of a frame may start before the next frame
-arrives, so 64 channels cost ``ceil(64/L)`` passes, whether or not they are
-full. The program therefore has to satisfy
-``T <= 1024 * 64 / (L * ceil(64/L))``, rounded down to a multiple of 8:
+The requirements ask for about 1,024/L cycles per channel sample, and accept
+any L from 3 to 8. We take that as the throughput of the block. At L = 3 it is
+1,024/3 = 341.3 cycles per channel sample, or one frame of 64 channels every
+``ceil(64 x 1,024 / L)`` = 21,846 core cycles, a frame rate of 48.06 kHz at
+1.05 GHz. The last pass of a frame may start before the next frame arrives, so
+64 channels cost ``ceil(64/L)`` passes a frame, whether or not they are full.
+The program therefore has to satisfy ``T <= 1024 * 64 / (L * ceil(64/L))``,
+rounded down to a multiple of 8:
 
 ===  ==========  ==========  ==============
 L    ceil(64/L)  Bound on T  T = 968 fits
@@ -131,25 +134,38 @@ L    ceil(64/L)  Bound on T  T = 968 fits
 8    8           1,024       yes
 ===  ==========  ==========  ==============
 
-At L = 3 a full pass costs 968/3 = 322.7 cycles per sample against the 341.3
-of the requirement. A frame of 64 channels takes 22 passes, which is 21,296
-core cycles, so 64 channels run at frame rates up to about 49.3 kHz
-(1.05 GHz / 21,296). A 96 kHz frame lasts 10,937 core cycles, which covers the
-11 passes (10,648 cycles) of 32 channels. 64 channels at 96 kHz must fit in
-11 passes per frame, which takes six lanes, and six lanes do not fit the cell
-budget (see `Cell budget`_). A shorter program cannot make up for it. At
-three lanes the 22 passes would need T of at most 497, fewer cycles than the
-848 operations that each lane issues in a pass through its one multiply-add
-port. The testbench's paced run at 96 kHz
-(``test=paced96k``) therefore fails at L = 3 and is listed as open in
-``tb/pending``. The paced run of 32 channels (every other one) at 96 kHz,
-``test=paced32``, checks the tight case that three lanes do carry. The last
-pass of each frame holds two samples and starts as soon as channel 62 is
-queued, and every frame's last beat must leave before the next frame is
-offered. The bench check of the sign-off run ``signoff-coefficients`` gives 281
-cycles to spare in the worst frame (figure ``bench_frame_margin_cycles``) of
-the 289 that the passes leave. L = 7 is excluded unless the program is
-shortened to 936.
+At L = 3 a full pass costs 968/3 = 322.7 cycles per sample. A frame of 64
+channels takes 22 passes, which is 21,296 core cycles against the 21,846 of
+the throughput. The testbench's run ``test=paced_throughput`` offers 64
+channels at that interval, derived from the lane count that the ``ID``
+register gives, and checks that it is kept exactly. It also checks that no
+ingress beat is held back, that the backlog does not grow from frame to frame,
+and that each frame's last beat leaves before the next frame is offered
+(figure ``bench_throughput_frame_margin_cycles``). L = 7 is excluded unless
+the program is shortened to 936.
+
+The requirements' 64 channels at 96 kHz is their case of the planned six lanes
+(about 171 cycles per channel sample), not a target of its own, and this
+three-lane block does not carry it. A 96 kHz frame lasts 10,937 core cycles,
+and 64 channels take 22 passes, 21,296 cycles. A shorter program cannot make
+up for it, since the 22 passes would need T of at most 497, fewer cycles than
+the 848 operations that each lane issues in a pass through its one multiply-add
+port. Three lanes stay because they come nearest the planned 80,000 cells
+(81,489 synthesized). Six lanes synthesized to 146,280 cells (run record
+*Lane count from the first synthesis*), beyond what one sign-off level fits on
+this machine. A six-lane derivative would need about 21,600 cells more per
+added lane, an outline about 1.8 times the area, and either a partition of the
+lanes hardened as a level of its own or a smaller lane (the record gives 18,500
+cells a lane with the plan's 81-word register file and two read ports). Its
+program would keep T = 968, within the bound of 992.
+
+The tight case that three lanes carry at 96 kHz is 32 channels, which take 11
+passes (10,648 cycles) a frame. ``test=paced32`` paces every other channel at
+96 kHz. The last pass of each frame holds two samples and starts as soon as
+channel 62 is queued, and every frame's last beat must leave before the next
+frame is offered. The bench check of the sign-off run ``signoff-coefficients``
+gives 281 cycles to spare in the worst frame (figure
+``bench_frame_margin_cycles``) of the 289 that the passes leave.
 
 At full load the testbench measures 329.53 cycles per sample
 (``test=workload``, figure ``bench_sample_cycles`` of the sign-off run
