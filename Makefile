@@ -79,6 +79,14 @@ signoff-run: gds
 		status=$${PIPESTATUS[0]}; \
 		[[ $$status -eq 0 && $$(grep '^SIGNOFF ' $(LOGS)/signoff.log | tail -n 1) =~ ^SIGNOFF\ PASS ]]
 
+# The release bars on the build of make signoff, with nothing allowed open
+.PHONY: release
+release: gds
+	@mkdir -p $(LOGS)
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff_release 2>&1 | tee $(LOGS)/release.log; \
+		status=$${PIPESTATUS[0]}; \
+		[[ $$status -eq 0 && $$(grep '^SIGNOFF ' $(LOGS)/release.log | tail -n 1) =~ ^SIGNOFF\ PASS ]]
+
 # the checks shown failing on broken copies, outside CI
 check-faults: fourstate-faults scan-shift-faults equivalence-faults targets-faults power-ratios-faults
 

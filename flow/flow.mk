@@ -155,9 +155,13 @@ $(BUILD)/reports/routed.png: $(FINAL).def flow/image.tcl
 
 final: $(FINAL).def $(FINAL).v $(FINAL).lef $(BUILD)/reports/routed.png
 
-# the small picture of the routed layout in the README
-doc-image: $(FINAL).def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/images/routed.png PIXELS=440 openroad -no_init -exit flow/image.tcl > $(LOGS)/image_doc.log 2>&1 || { tail -20 $(LOGS)/image_doc.log; exit 1; }
+# floorplan picture in the README, drawn from the final DEF
+DOC_IMAGE := doc/images/floorplan
+
+doc-image: $(FINAL).def $(BUILD)/final/layout_files.txt flow/floorplan_picture.py
+	@mkdir -p $(BUILD)/reports
+	python3 flow/floorplan_picture.py $(FINAL).def $(BUILD)/final/layout_files.txt $(DOC_IMAGE).svg --mvg $(BUILD)/reports/floorplan.mvg
+	convert mvg:$(BUILD)/reports/floorplan.mvg -depth 8 -strip $(DOC_IMAGE).png
 
 # GDS with the platform's layer map and the cells' layouts
 $(FINAL).gds: $(FINAL).def $(BUILD)/final/layout_files.txt flow/stream_gds.py

@@ -21,7 +21,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# about 1,000 pixels over the die height, or PIXELS
-set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1000}]
+# about 1,000 pixels over the die height
 set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
-save_image -resolution [expr {$height / double($pixels)}] $::env(IMAGE)
+save_image -resolution [expr {$height / 1000.0}] $::env(IMAGE)
