@@ -56,7 +56,7 @@ layout: gds $(BUILD)/5_3_eco.v $(BUILD)/5_3_eco_functional.v
 # The whole sign-off of a build from a clean checkout: the flow to GDS and the hand-off views,
 # the sign-off command with every check, and the project's own scripts for the targets that
 # the command does not measure. Every step runs; only SIGNOFF PASS passes the command's step.
-SIGNOFF_STEPS := gds views signoff-run targets power-ratios equivalence scan-shift fourstate
+SIGNOFF_STEPS := gds views signoff-run check-views targets power-ratios equivalence scan-shift fourstate
 
 signoff:
 	@mkdir -p $(BUILD)/reports
@@ -88,7 +88,7 @@ release: gds
 		[[ $$status -eq 0 && $$(grep '^SIGNOFF ' $(LOGS)/release.log | tail -n 1) =~ ^SIGNOFF\ PASS ]]
 
 # the checks shown failing on broken copies, outside CI
-check-faults: fourstate-faults scan-shift-faults equivalence-faults targets-faults power-ratios-faults
+check-faults: fourstate-faults scan-shift-faults equivalence-faults targets-faults power-ratios-faults isolation-faults check-views-faults
 
 model-tests:
 	python3 -m pytest -q tests/model
@@ -132,11 +132,26 @@ $(BUILD)/%.v $(BUILD)/%_functional.v &: $(BUILD)/%.odb flow/write_netlist.tcl
 	@mkdir -p $(LOGS)
 	CHECKPOINT=$* $(LAYOUT) flow/write_netlist.tcl > $(LOGS)/write_netlist_$*.log 2>&1 || { tail -20 $(LOGS)/write_netlist_$*.log; exit 1; }
 
-# Standard-cell power at idle and with 16 channels against full load, from the testbench's runs
-# on the final netlist and the ECO stage's extracted wires
-.PHONY: power-ratios power-ratios-faults
+# The hand-off views read as the chip reads them, held against the final layout and the port
+# timing of the sign-off run, and the same check shown failing on broken copies of the views
+SIGNOFF_TIMING ?= $(BUILD)/signoff/timing
+VIEW_FILES := $(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(corner).lib) $(addprefix $(VIEWS)/$(DESIGN).,sdc lef v)
 
-power-ratios: $(FINAL).v $(FINAL).def
+.PHONY: check-views check-views-faults
+
+check-views: $(VIEW_FILES) $(VIEW_ARRIVALS) $(FINAL).def
+	tests/views/check_views.sh $(VIEWS) $(FINAL).def $(VIEW_ARRIVALS) $(SIGNOFF_TIMING) \
+		$(BUILD)/check_views $(BUILD)/reports/check_views.txt
+
+check-views-faults: $(VIEW_FILES) $(VIEW_ARRIVALS) $(FINAL).def
+	tests/views/views_faults.sh $(VIEWS) $(FINAL).def $(VIEW_ARRIVALS) $(SIGNOFF_TIMING) $(BUILD)/faults/views
+
+# Standard-cell power at idle and with 16 channels against full load, from the testbench's runs
+# on the final netlist and the wires extracted from the final layout (the ECO stage's), with the
+# operand isolation seen in the same runs
+.PHONY: power-ratios power-ratios-faults isolation-faults
+
+power-ratios: $(FINAL).v $(FINAL).def $(BUILD)/5_3_eco.spef
 	tests/power/power_ratios.sh $(FINAL) $(BUILD)/5_3_eco.spef $(BUILD)/power $(BUILD)/reports/power_ratios.txt
 
 # the full-load run given as the idle run must give an idle ratio of 100% and fail
@@ -144,4 +159,15 @@ power-ratios-faults: $(FINAL).v $(FINAL).def
 	! POWER_IDLE_RUN=workload tests/power/power_ratios.sh $(FINAL) $(BUILD)/5_3_eco.spef \
 		$(BUILD)/faults/power $(BUILD)/faults/power_ratios.txt
 	grep -Eq '^ratio idle/full +100\.0 % .* misses$$' $(BUILD)/faults/power_ratios.txt
+	grep -q '^ISOLATION FAIL' $(BUILD)/faults/power_ratios.txt
 	@echo "power-ratios: the full-load run given as the idle run fails, as it should"
+
+# The isolation check on the runs of power-ratios with port 0, whose evaluator is in use, called
+# unused: it must fail there.
+isolation-faults: $(BUILD)/power/workload.pins.saif
+	@mkdir -p $(BUILD)/faults
+	@rm -f $(BUILD)/faults/isolation.txt
+	! python3 tests/power/isolation.py $(BUILD)/faults/isolation.txt 0,1,2,3 \
+		partial:$(BUILD)/power/partial16.pins.saif full:$(BUILD)/power/workload.pins.saif idle:$(BUILD)/power/idle.pins.saif
+	grep -q '^ISOLATION FAIL: port 0 registers of lane 0 toggle' $(BUILD)/faults/isolation.txt
+	@echo "isolation: port 0 given as unused fails, as it should"

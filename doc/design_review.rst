@@ -157,8 +157,10 @@ all run in ``test=circuits``.
      - The block takes the whole 3% IR-drop limit, although the drops of
        hierarchy levels add.
      - rejected
-     - The block is one level, so 3% is its own share. The integration notes
-       state its drop for the chip's budget.
+     - The block is one level, and sign-off holds it to the specification's
+       3%. The integration notes give the block a share of 1.5% of the chip's
+       3%, leave the rest to the chip's grid, and state the drop that the
+       block uses (1.11% on ``VSS``), so the chip can budget the sum.
      - IR analysis in every sign-off run
    * - 16
      - ``in_ready`` has 93 ps left after the 380 ps insertion delay is

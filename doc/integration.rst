@@ -9,60 +9,95 @@ what the chip needs for that. The ports and registers are given in the
 document *Hasparren-WDF engine interface*, and the design in the
 *Hasparren-WDF engine specification*.
 
-Every figure here comes from the routed layout of run ``coefficient-order``
-and the whole sign-off run ``signoff-coefficients`` on it, unless another run
-is named. The
-block is not signed off (see the README), so the views are those of the best
-routed layout.
+The block is not signed off (see the README), so the views are those of the
+best routed layout. Every figure names the run that it comes from. The layout
+is that of run ``coefficient-order``, and ``signoff-apb-wait`` is the whole
+sign-off run on it. The views, their check and the power figures come from
+run ``views-trial`` on the same layout (run record *Hand-off views, trial on
+the layout of coefficient-order*). The layout will be redone, and every
+figure here is then taken again from the final runs.
 
 Views
 =====
 
 ``make views`` writes the hand-off views of a build to its ``views`` folder.
+The slow corner is SS at 0.63 V and 100 C, and the fast corner FF at 0.77 V
+and 0 C.
 
 ==========================  ===================================================
 File                        Contents
 ==========================  ===================================================
-``wdf_engine.gds``          layout, with the cells' and macros' layouts merged
-``wdf_engine.lef``          abstract: outline, pins, obstructions on M1 to M9
-``wdf_engine.v``            routed netlist, scan chains and clock tree included
-``wdf_engine_slow.lib``     timing model at SS (0.63 V, 100 C)
+``wdf_engine.gds``          layout, with the standard cells' layouts merged
+``wdf_engine.lef``          abstract: outline, pins, obstructions on M1 to M7
+                            and on the M8 straps, supply pins on the M9 straps
+``wdf_engine.v``            routed netlist, scan chains and clock tree
+                            included, without taps and fillers
+``wdf_engine_slow.lib``     timing model at SS
 ``wdf_engine_fast.lib``     timing model at FF
 ``wdf_engine_slow.spef``    parasitics of the routed layout, slow corner
 ``wdf_engine_fast.spef``    parasitics of the routed layout, fast corner
 ``wdf_engine.sdc``          function-mode constraints, as the block was closed
 ==========================  ===================================================
 
+The kit has no layout for its SRAM and register-file abstracts, so the 15
+macro cells stay empty in the GDS, and the chip's merge must fill them.
+
 Each timing model is written in a session of its own with only its corner
 loaded, because with both corners loaded the fast model can take the slow
 clock-to-output delays, which would hide hold misses at the top. The models
-are written from constraints without ``set_driving_cell``, so the clock port's
-driver is not counted into every arc. As a check of the corners, the first
-row of the rising ``core_clk`` to ``out_valid`` table reads 472 to 773 ps in
-the slow model and 254 to 382 ps in the fast one. ASAP7's extraction rules
-hold one model, so both parasitic files come from the same extraction. The
-kit's SRAM macros have abstract timing and power models only, so every
-figure that rests on them is an estimate.
+are written from constraints without ``set_driving_cell``, so the clock
+port's driver is not counted into every arc. The area of each model is that
+of the whole outline, 42,851.6 um2.
+
+The models carry the block's setup and hold checks with its own 5% OCV
+already applied to the paths inside it, but their clock-to-output delays are
+nominal. The chip must therefore derate the block's arcs as it derates any
+cell (5% early and late) and must not derate its checks. Timed that way, the
+models give the sign-off run's port slack within the tolerance below.
+
+ASAP7's extraction rules hold one model, so both parasitic files come from
+the same extraction. The constraints give every value in ps and fF, with no
+variables or expressions, and ``set_units`` says so in their first line.
+Their input and output delays count from the clock arrival at one register
+near the mean (``-reference_pin``), late for setup and early for hold, which
+is how the block was closed. A chip that times the block through its models
+counts the budgets from that register's arrivals, which the table of clocks
+below gives.
+
+``make check-views`` reads the views as the chip will. It holds the
+abstract's size, pins, sides, layers, obstructions and supply pins to the
+final DEF, the models', netlist's and parasitics' ports to the abstract, and
+the constraints to plain values. It then times each model as a macro in a top
+of its own (a ``BUFx4_ASAP7_75t_R`` on every input, 10 fF on every output,
+the budgets of the interface document) and compares each budgeted port's
+worst setup and hold slack with the sign-off run's at the same corner. The
+tolerance is 2 ps and 5% of the delay inside the block that the check spans.
+In run ``views-trial`` all 438 port checks agreed at each corner, and the
+largest difference was 20.8 ps at SS on ``apb_prdata`` clock-to-output
+delays of about 470 ps.
 
 Outline and pins
 ================
 
 The die is 253.530 x 169.020 um. Signal routing inside stops at M7, and the
-abstract obstructs M1 to M9 over the whole outline, so the chip routes no
-wire across the block. Signal pins sit on M4 on the west and east edges and
-on M5 on the north and south edges.
+abstract closes M1 to M7 over the whole outline, so the chip routes no signal
+wire across the block. The pins stand on the edges as the specification
+places them (run ``views-trial``, ``make check-views``):
 
-=====================  =====================================================
-Edge                   Pins
-=====================  =====================================================
-West                   ``in_valid``, ``in_ready``, ``in_data``, ``in_frame``
-East                   ``out_valid``, ``out_ready``, ``out_data``, ``out_frame``
-North                  ``apb_clk``, ``apb_rst_n``, ``apb_p*``, ``scan_*``
-South, centre          ``core_clk``, ``core_rst_n``
-=====================  =====================================================
+=====  =====  =======  =====================================================
+Edge   Pins   Layer    Ports
+=====  =====  =======  =====================================================
+West   67     M4       ``in_valid``, ``in_ready``, ``in_data``, ``in_frame``
+East   67     M4       ``out_valid``, ``out_ready``, ``out_data``,
+                       ``out_frame``
+North  121    M5       ``apb_clk``, ``apb_rst_n``, ``apb_p*``, ``scan_*``
+South  2      M5       ``core_clk`` and ``core_rst_n``, at the centre
+=====  =====  =======  =====================================================
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide every
-21.6 um across the whole height, which the chip's grid meets from above.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, twelve of each,
+1.6 um wide every 21.6 um across the whole height, which the chip's grid
+meets from above. M9 carries nothing else. The block's M8 straps run across
+under them and stand in the abstract as obstructions.
 
 Clocks
 ======
@@ -70,21 +105,27 @@ Clocks
 Both clocks enter without a divider or a generated clock. The port budgets
 count from the mean clock arrival at the block's registers, not from the
 pin, so the chip balances that arrival against the registers of the sample
-fabric and the host bridge. The target check takes the arrivals without
-derates over every register and SRAM clock pin of ``core_clk``.
+fabric and the host bridge. The mean arrivals are sign-off's
+(``signoff-apb-wait``). The insertion delay and skew come from the target
+check (``make targets``, run ``coefficient-order``), which takes the
+arrivals without derates over every register and SRAM clock pin.
 
-=============================================  ============  ============
-Figure                                         SS            FF
-=============================================  ============  ============
-``core_clk`` mean register arrival             287.8 ps      169.1 ps
-``core_clk`` latest arrival (insertion delay)  318.2 ps      177.7 ps
-``core_clk`` skew                              52.9 ps       28.2 ps
-``apb_clk`` mean register arrival              116.0 ps      68.4 ps
-=============================================  ============  ============
+=============================================  =================  =================
+Figure                                         SS                 FF
+=============================================  =================  =================
+``core_clk`` mean register arrival             287.8 ps           169.1 ps
+``core_clk`` latest arrival (insertion delay)  318.2 ps           177.7 ps
+``core_clk`` skew                              52.9 ps            28.2 ps
+``core_clk`` reference register, early, late   265.4, 314.6 ps    155.4, 184.3 ps
+``apb_clk`` mean register arrival              116.0 ps           68.4 ps
+``apb_clk`` reference register, early, late    106.6, 123.2 ps    61.7, 74.0 ps
+=============================================  =================  =================
 
 The insertion delay must stay at most 380 ps and the skew at most 60 ps, as
-the specification requires. The mean arrivals are sign-off's and the others
-the target check's (``make targets``).
+the specification requires. The reference registers are those that
+sign-off's constraints chose at each corner, and their arrivals, with 5%
+OCV, come from the layout's own extraction (``views_clock_arrivals.tsv`` in
+the build's reports, run ``views-trial``).
 
 Timing at the boundary
 ======================
@@ -93,43 +134,81 @@ The block was closed with the budgets of the interface document (section
 *Port timing*): 430 ps outside the block on ingress, 380 ps on egress and
 5 ns on APB, each way, with ``BUFx4_ASAP7_75t_R`` driving every input and
 10 fF on every output. ``in_ready``, ``out_valid``, ``out_data`` and
-``out_frame`` come straight from flip-flops.
+``out_frame`` come straight from flip-flops. The worst slack of each
+interface within those budgets, from the models in run ``views-trial`` with
+the sign-off run's figure beside it, is:
+
+==========  ======  ===========  ============  =====================
+Interface   Check   Model, SS    Model, FF     Sign-off, SS / FF
+==========  ======  ===========  ============  =====================
+Ingress     setup   71.8 ps      235.8 ps      69.3 / 232.6 ps
+Ingress     hold    58.9 ps      18.7 ps       65.4 / 19.8 ps
+Egress      setup   81.2 ps      276.0 ps      84.5 / 276.9 ps
+Egress      hold    67.0 ps      15.0 ps       68.2 / 17.5 ps
+APB         setup   4,615.2 ps   4,793.8 ps    at most 4,625.7 / 4,799.8 ps
+APB         hold    40.9 ps      9.6 ps        41.8 / 9.6 ps
+==========  ======  ===========  ============  =====================
+
+Sign-off keeps only the worst path of each endpoint, so the APB setup figure
+is a bound. The worst port hold slack is 9.6 ps at FF on ``apb_paddr``.
 
 Hold inside the block keeps a margin for the chip. Timing of a chip with a
 block flat in it can read the block's inner hold paths 4 to 6 ps worse than
 the block alone, so the ECO stage repairs hold to 10 ps on its own
-extraction, and sign-off reads 7.4 ps of hold slack at FF and 52.0 ps of
-setup slack at SS. A larger hold margin was tried
-and cost far more setup than it gave hold (run record *Hold margin for
-the chip*).
+extraction. Sign-off reads 7.4 ps of hold slack at FF and 52.0 ps of setup
+slack at SS (``signoff-apb-wait``), which leaves 1.4 to 3.4 ps of hold for
+flat timing. A larger hold margin was tried and cost far more setup than it
+gave hold (run record *Hold margin for the chip*).
 
-Power
-=====
+Supply and power
+================
 
-The block's own static drop, fed over its M9 supply pins, is 0.93% on
-``VDD`` and 1.11% on ``VSS``, against the 3% that the specification gives
-the block as its own share. The drop from the chip's bumps to those pins
-comes on top, in the chip's budget. The macros' power in that analysis is the
-specification's estimate (2.0 mW per 256x64 or 128x64 macro and 3.5 mW per
-256x128 or 64x256 macro) added to their Liberty models.
+The requirements allow a static drop of 3% on each rail, and the drops of
+the chip's grid and of the block's own grid add. We give the block half of
+it, 1.5%, and leave 1.5% to the chip from its bumps to the block's M9 pins.
+Fed over its M9 pins, the block's own drop is 0.93% on ``VDD`` and 1.11% on
+``VSS`` (``signoff-apb-wait``), with the macros drawing the specification's
+estimate (2.0 mW per 256x64 or 128x64 macro and 3.5 mW per 256x128 or 64x256
+macro) on top of their Liberty power. Both drops rest on that estimate.
 
-==========================================  ==============  ===================
-Workload, TT                                Power           Source
-==========================================  ==============  ===================
+The power of the standard cells, at the typical corner (TT, 0.7 V, 25 C),
+comes from the testbench's own runs on the routed netlist with extracted
+wires (``make power-ratios``, run ``views-trial``):
+
+==========================================  ==============  ==========================
+Workload                                    Power           Source
+==========================================  ==============  ==========================
 Full load, standard cells                   11.95 mW        ``make power-ratios``
 Idle, queues empty, standard cells          1.27 mW         ``make power-ratios``
 16 of 64 channels, standard cells           4.08 mW         ``make power-ratios``
-Full load, macros included (estimate)       99.9 mW         sign-off power check
-==========================================  ==============  ===================
+Macros, their Liberty views (estimate)      50.0 mW         ``make power-ratios``
+Macros, specification (estimate)            37.5 mW         specification
+Full load, macros included (estimate)       99.9 mW         ``signoff-apb-wait``
+==========================================  ==============  ==========================
 
 Resets
 ======
 
 ``core_rst_n`` and ``apb_rst_n`` may be asserted at any time, independently
-of the clocks, and must stay low for at least 100 ns. Each is released
-through a synchronizer of its own clock, so the chip needs no reset
-sequencing between them. What each reset alone does is given in the
-interface document, section *Resets*.
+of the clocks. Each must stay low for at least 100 ns, which is 105
+``core_clk`` and 10 ``apb_clk`` cycles. Each is released through a
+synchronizer of its own clock, so the chip needs no reset sequencing between
+them. The interface document (section *Resets*) gives the whole behaviour,
+and the testbench's run ``test=resets`` tests each reset alone in
+mid-traffic, both together and an access in the first cycle after each
+(``signoff-apb-wait``).
+
+=====================  =====================================================
+Reset alone            Effect
+=====================  =====================================================
+``core_rst_n``         ``in_ready`` and ``out_valid`` fall at once. The core
+                       domain, its queues and its passes return to reset,
+                       and the memories keep their contents. APB transfers
+                       end with ``apb_pslverr`` while the core is in reset.
+``apb_rst_n``          ``apb_pready`` falls at once and the APB half returns
+                       to reset. The core drops an access not yet performed,
+                       and passes and queues go on undisturbed.
+=====================  =====================================================
 
 Scan
 ====
@@ -137,10 +216,41 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
 shift at 100 MHz in shift mode with ``scan_en`` and ``scan_mode`` at 1 and
 both clocks in the same phase. Chains 0 to 6 hold 1,540 flops and chains 7 to
-15 hold 1,539. Every scan flop passes its bit on from its inverted output, so
-``scan_out[i]`` gives the bit shifted in as many shifts earlier as the chain
-is long, inverted where that length is odd (chains 7 to 15). The
-``apb_clk`` flops head chain 0, followed by a lockup latch. The flow writes
-the order of every chain to ``scan_chains.tsv`` in the build folder (chain,
-position, instance), and ``make scan-shift`` shifts a pattern through every
-chain of the routed netlist.
+15 hold 1,539 (run ``coefficient-order``). Every scan flop passes its bit on
+from its inverted output, so ``scan_out[i]`` gives the bit shifted in as many
+shifts earlier as the chain is long, inverted where that length is odd
+(chains 7 to 15). The 89 ``apb_clk`` flops head chain 0 at positions 0 to
+88, followed by the lockup latch ``scan_lockup_apb``, which holds their last
+bit through the low phase of ``apb_clk``, and then the ``core_clk`` flops.
+The flow writes the order of every chain to ``scan_chains.tsv`` in the build
+folder (chain, position, instance). ``make scan-shift`` shifted a pattern
+through every chain of the routed netlist (run ``ci-apb-wait``).
+
+Throughput
+==========
+
+The block runs three lanes. The requirements allow 1,024/L cycles per
+channel sample, which is 341.3 at three lanes, so one 64-channel frame may
+take 21,846 core cycles, a frame rate of 48.06 kHz at 1.05 GHz. At full load
+the testbench measures 329.53 cycles per sample (``signoff-apb-wait``). The
+paced run ``test=paced_throughput`` offers 64-channel frames every 21,846
+cycles and keeps 543 cycles of margin in its worst frame (figure
+``bench_throughput_frame_margin_cycles`` of the bench check
+``signoff-paced-throughput``). 64 channels at
+96 kHz is the six-lane case, and this block does not carry it. It carries 32
+channels at 96 kHz (``test=paced32``).
+
+Estimates
+=========
+
+The kit's SRAM and register-file macros have abstract views and one typical
+Liberty each, which the flow uses at every corner with a 10% derate. The
+figures that rest on them are estimates:
+
+- the macros' power, in both rows of the power table, and the full-load
+  power with the macros,
+- the static drops of both rails, which take the macros' power from the
+  specification's estimate and their Liberty,
+- the timing of every path to or from a macro pin, which includes the
+  ingress ports (``in_data`` and ``in_valid`` reach the ingress queue's
+  write pins) and the SRAM clock pins' part of the insertion delay and skew.

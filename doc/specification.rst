@@ -1008,6 +1008,22 @@ with no pessimism removed, and is printed for information. Clock gates' own
 clock pins arrive earlier than their registers by the gate's delay, so they
 are timed as sinks but left out of the skew.
 
+Power
+-----
+
+The power targets hold for the standard cells, which are the registers, the
+logic and the clock tree. They are measured at the typical corner (TT,
+0.7 V, 25 C), which is also the corner of sign-off's power and IR checks,
+with the activity of the testbench's own runs on the routed netlist and its
+extracted wires. Full load is ``test=workload``, idle is ``test=idle`` with
+both queues empty, and partial load is ``test=partial16``, 16 of the 64
+channels at the full-load frame rate, each over the window that the
+testbench marks. Idle must draw at most 15% and partial load at most 40% of
+the full-load power. The macros have abstract views with a typical Liberty
+only, so their power is an estimate and stays out of the ratios.
+``make power-ratios`` gives the figures, with the toggles of the lanes'
+operand registers and of the evaluators' inputs in the same windows.
+
 Scan
 ----
 

@@ -1,4 +1,4 @@
-# Final views of the routed layout: database, DEF, netlist and abstract, and the list that streaming reads
+# Final views of the routed layout: database, DEF and netlist, and the list that streaming reads
 source [file join [file dirname [info script]] session.tcl]
 load_checkpoint 5_3_eco no
 
@@ -9,7 +9,6 @@ write_def $final_dir/$design_top.def
 
 # The netlist leaves out the cells that have no logic.
 write_verilog -remove_cells [concat $filler_masters [list $tap_master]] $final_dir/$design_top.v
-write_abstract_lef -bloat_occupied_layers $final_dir/$design_top.lef
 
 # what flow/stream_gds.py reads, all paths absolute
 set layout_files [open $final_dir/layout_files.txt w]

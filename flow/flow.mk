@@ -147,13 +147,13 @@ FINAL := $(BUILD)/final/$(DESIGN)
 $(STAMPS)/final: $(BUILD)/5_3_eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
 	$(stamp)
 
-$(FINAL).def $(FINAL).v $(FINAL).lef $(BUILD)/final/layout_files.txt &: $(STAMPS)/final
+$(FINAL).def $(FINAL).v $(BUILD)/final/layout_files.txt &: $(STAMPS)/final
 	$(call layout_stage,final)
 
 $(BUILD)/reports/routed.png: $(FINAL).def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(LOGS)/image_routed.log 2>&1 || { tail -20 $(LOGS)/image_routed.log; exit 1; }
 
-final: $(FINAL).def $(FINAL).v $(FINAL).lef $(BUILD)/reports/routed.png
+final: $(FINAL).def $(FINAL).v $(BUILD)/reports/routed.png
 
 # floorplan picture in the README, drawn from the final DEF
 DOC_IMAGE := doc/images/floorplan
@@ -169,7 +169,7 @@ $(FINAL).gds: $(FINAL).def $(BUILD)/final/layout_files.txt flow/stream_gds.py
 
 gds: $(FINAL).gds
 
-# hand-off views: timing models and parasitics by corner, constraints, and the final layout's files
+# hand-off views: timing models and parasitics by corner, abstract, constraints, GDS and netlist
 VIEWS := $(BUILD)/views
 VIEW_CONSTRAINTS := $(BUILD)/view_constraints
 
@@ -189,14 +189,23 @@ define view_session
 endef
 VIEW_INPUTS := $(STAMPS)/views $(CONSTRAINTS:constraints/%=$(VIEW_CONSTRAINTS)/%)
 
-# the slow corner's session also writes the constraints
-$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN).sdc &: $(VIEW_INPUTS)
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef &: $(VIEW_INPUTS)
 	$(call view_session,slow)
 
 $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(VIEW_INPUTS)
 	$(call view_session,fast)
 
-$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/%: $(BUILD)/final/%
+# abstract, constraints and the clock arrivals that the port budgets count from, in one session
+$(STAMPS)/views_abstract: $(FINAL).def $(CONSTRAINTS) $(FLOW_COMMON) flow/views_abstract.tcl FORCE
+	$(stamp)
+
+VIEW_ARRIVALS := $(BUILD)/reports/views_clock_arrivals.tsv
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEW_ARRIVALS) $(BUILD)/reports/views_reference.tsv &: $(STAMPS)/views_abstract $(VIEWS)/$(DESIGN)_slow.spef
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/views_abstract.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v: $(VIEWS)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
 	ln -sf ../final/$* $@
 

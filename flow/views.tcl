@@ -1,4 +1,4 @@
-# Hand-off views of the routed layout at one corner, and the constraints at the slow corner
+# Timing model and parasitics of the routed layout at one corner
 source [file join [file dirname [info script]] session.tcl]
 set corner $::env(CORNER)
 set view_dir $build_dir/views
@@ -22,9 +22,21 @@ set clock_tree_built 1
 read_sdc $build_dir/view_constraints/func.sdc
 
 # timing model
-write_timing_model -library_name ${design_top}_$corner $view_dir/${design_top}_$corner.lib
+set model $view_dir/${design_top}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner $model
 
-# constraints for integration
-if {$corner eq "slow"} {
-    write_sdc $view_dir/$design_top.sdc
+# The model's area is the sum of its cells. The chip places the whole outline, so the area is
+# set to that of the die.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set file [open $model]
+set text [read $file]
+close $file
+set area_line "(cell \\(\"?$design_top\"?\\) \\{\\s*area : )\[0-9.\]+;"
+if {![regsub $area_line $text "\\1$die_area;" text]} {
+    error "views: no area in $model"
 }
+set file [open $model w]
+puts -nonewline $file $text
+close $file

@@ -38,6 +38,7 @@ Run                          Stage         WNS (ps)    TNS (ns)    Hold (ps)   O
 ``eco-hold13``               GDS           0           0           12.2        886       0    102,920     29,174
 ``coefficient-order``        GDS           0           0           10.0        1,984     0    98,402      28,902
 ``coefficient-order-clean``  GDS           0           0           10.0        1,984     0    98,402      28,902
+``views-trial``              views         0           0           10.0        1,984     0    98,402      28,902
 ===========================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -98,3 +99,7 @@ Records
   among the densest lane cells, and a site of padding beside every cell that
   took it from 3,261 to 886 tracks (``route-padding``, ``signoff-padding``,
   ``route-padding-clean``), with the runs that did not help.
+- ``handoff_views.rst``: the hand-off views of the layout of
+  ``coefficient-order`` with their abstract, models and constraints
+  corrected, read back against the final DEF and sign-off's port timing, and
+  the power figures with the operand isolation counts (``views-trial``).

@@ -24,6 +24,29 @@ set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
 read_spef $::env(PARASITICS)
 
+# Every driver with a load must have its extracted wire. Outputs that drive nothing (adder
+# carries left open by synthesis) have no wire to extract.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    puts "power: no annotation report of $::env(PARASITICS)"
+    exit 1
+}
+set loaded {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+        lappend loaded $name
+    }
+}
+puts "power: $count drivers without extracted wires, [llength $loaded] of them with a load"
+if {[llength $loaded]} {
+    puts "power: wires missing from $::env(PARASITICS), for example [lindex $loaded 0]"
+    exit 1
+}
+
 # Every pin must carry the run's own activity: a pin left out would get one that the timer
 # derives from its inputs. A file read later sets every pin again.
 set pin_count [llength [get_pins -hierarchical *]]

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Idle and partial-load power against full load, from the testbench's own runs on the routed netlist:
-# tests/power/power_ratios.sh LAYOUT SPEF WORK REPORT (LAYOUT.v and LAYOUT.def)
+# tests/power/power_ratios.sh LAYOUT SPEF WORK REPORT (LAYOUT.v and LAYOUT.def, SPEF extracted from it)
 
 set -euo pipefail
 
@@ -72,18 +72,29 @@ LAYOUT_DEF=$layout_def PARASITICS=$parasitics ACTIVITIES="${activities[*]}" POWE
 grep '^power:' "$work/power.log"
 echo "power-ratios: power $(( $(date +%s) - start )) s"
 
-# Standard cells are the sequential, combinational and clock groups. The macros' group is left
-# out, since the SRAM views give estimates only and the limits are on standard cells.
+# Standard cells are the sequential, combinational and clock groups, which the limits cover. The
+# macros' group is given apart and marked as an estimate, since the SRAM views are abstracts
+# with a typical Liberty only. Beside it stands the specification's estimate for the macros.
+ratios=0
 python3 - "$work" "$report" "$netlist" "$layout_def" "$parasitics" \
   "$full_run" "${window[$full_run]}" "$idle_run" "${window[$idle_run]}" \
-  "$partial_run" "${window[$partial_run]}" "$idle_limit" "$partial_limit" <<'EOF'
+  "$partial_run" "${window[$partial_run]}" "$idle_limit" "$partial_limit" <<'PYTHON' || ratios=1
 import json
+import re
 import sys
+import tomllib
 
 work, report, netlist, layout_def, parasitics = sys.argv[1:6]
 runs = [("full load", sys.argv[6], sys.argv[7]), ("idle", sys.argv[8], sys.argv[9]),
         ("partial16", sys.argv[10], sys.argv[11])]
 limits = {"idle": float(sys.argv[12]), "partial16": float(sys.argv[13])}
+
+with open("signoff/wdf_engine.limits.toml", "rb") as file:
+    macro_mw = tomllib.load(file)["power"]["macro_mw"]
+with open(netlist) as file:
+    text = file.read()
+macros = {master: len(re.findall(rf"^\s*{master}\s", text, re.M)) for master in macro_mw}
+estimate = sum(count * macro_mw[master] for master, count in macros.items())
 
 power = {}
 lines = [
@@ -91,18 +102,29 @@ lines = [
     f"netlist     {netlist}",
     f"layout      {layout_def}",
     f"parasitics  {parasitics}",
-    "corner      typical (TT Liberty), activity of the testbench's window, macros left out",
+    "corner      typical (TT, 0.7 V, 25 C), activity of the testbench's window",
     "",
-    f"{'load':<10} {'run':<10} {'window_ns':<14} {'cells_mw':>9} {'clock_mw':>9} {'macros_mw':>10}",
+    "Standard cells, absolute power of each run (the limits are on these):",
+    f"{'load':<10} {'run':<10} {'window_ns':<14} {'cells_mw':>9} {'internal':>9} {'switching':>9} "
+    f"{'leakage':>9} {'clock_mw':>9}",
 ]
+macro_lines = []
 for load, run, window in runs:
     groups = json.load(open(f"{work}/{run}.power.json"))
-    cells = sum(groups[name]["total"] for name in ("Sequential", "Combinational", "Clock")) * 1e3
-    power[load] = cells
+    cells = [groups[name] for name in ("Sequential", "Combinational", "Clock")]
+    total, internal, switching, leakage = (sum(group[part] for group in cells) * 1e3
+                                           for part in ("total", "internal", "switching", "leakage"))
+    power[load] = total
     start, end = window.split()
-    lines.append(f"{load:<10} {run:<10} {start + '-' + end:<14} {cells:9.3f} "
-                 f"{groups['Clock']['total'] * 1e3:9.3f} {groups['Macro']['total'] * 1e3:10.3f}")
-lines.append("")
+    lines.append(f"{load:<10} {run:<10} {start + '-' + end:<14} {total:9.3f} {internal:9.3f} "
+                 f"{switching:9.3f} {leakage:9.3f} {groups['Clock']['total'] * 1e3:9.3f}")
+    macro_lines.append(f"{load:<10} {run:<10} {groups['Macro']['total'] * 1e3:9.3f}")
+lines += ["", "Macros, ESTIMATE only: the SRAM and register-file views are abstracts with a typical",
+          "Liberty only, and their power does not follow the activity. The limits leave them out.",
+          f"{'load':<10} {'run':<10} {'views_mw':>9}", *macro_lines,
+          f"specification's estimate for the IR analysis: {estimate:.1f} mW ("
+          + ", ".join(f"{count} x {master} at {macro_mw[master]} mW" for master, count in macros.items()) + ")",
+          ""]
 
 failed = False
 for load in ("idle", "partial16"):
@@ -116,4 +138,12 @@ with open(report, "w") as out:
     out.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 sys.exit(1 if failed else 0)
-EOF
+PYTHON
+
+# Operand isolation: the registers of an idle lane and of an unused evaluator over the same
+# windows. The runs' circuits (diode clippers) have a nonlinear element on root port 0 alone, so
+# the evaluators of ports 1 to 3 are unused.
+isolation=0
+python3 tests/power/isolation.py "$report" 1,2,3 "partial:$work/$partial_run.pins.saif" \
+  "full:$work/$full_run.pins.saif" "idle:$work/$idle_run.pins.saif" || isolation=1
+exit $(( ratios || isolation ))
