@@ -103,3 +103,7 @@ Records
   ``coefficient-order`` with their abstract, models and constraints
   corrected, read back against the final DEF and sign-off's port timing, and
   the power figures with the operand isolation counts (``views-trial``).
+- ``function_gaps.rst``: all 32 coefficient blocks loaded with root matrices
+  while channels run on blocks 0 and 31 with their adaptor coefficients from
+  the table rows, and the exact-zero cancellation given a sum whose wrong
+  leading-zero count shows at the probes.

@@ -394,6 +394,25 @@ def biased_diodes(bias=100e6):
                    {4: [Slot(source0(2.0))], 5: [Slot(source1(bias))]}, {0, 1}, probes=(0, 1))
 
 
+def eight_ports(number):
+    # A diode and seven linear ports at one node, so that all 64 words of the root matrix are
+    # nonzero. number scales the capacitors and inductors but not the resistors, which changes
+    # the ratios of the port conductances and so every word of the matrix, and the adaptor
+    # coefficients of slots 2, 3, 5, 6 and 7 with them.
+    scale = 1.0 + number / 16
+    chains = {
+        1: [Slot(capacitor(4.7e-9 * scale))],
+        2: [Slot(inductor(1e-3 * scale), parallel=False), Slot(source1(4.7e3))],
+        3: [Slot(capacitor(10e-9 * scale)), Slot(source1(10e3))],
+        4: [Slot(source0(2.2e3))],
+        5: [Slot(capacitor(22e-9 * scale), parallel=False), Slot(inductor(4.7e-3 * scale))],
+        6: [Slot(inductor(10e-3 * scale)), Slot(capacitor(1e-9 * scale))],
+        7: [Slot(capacitor(100e-9 * scale), parallel=False), Slot(source0(1e3))],
+    }
+    return Circuit(f"eight ports at one node, number {number}", {port: (1, 0) for port in range(8)},
+                   chains, {0}, probes=(0, PROBE_SLOT + 13))
+
+
 # float64 reference of a circuit, with the same tables, solved to convergence
 
 class Reference:
@@ -734,6 +753,33 @@ def standard_start(builder):
     builder.write(TOL, f32(TOLERANCE))
 
 
+def load_blocks_in_flight(builder, blocks):
+    # Root matrices of eight_ports(block) written into free blocks while the passes of the last
+    # send run on other blocks. The writes go ahead of the send's wait for its egress beats, so
+    # they share the coefficient banks with the lanes' reads instead of adding to the run.
+    operations = []
+    for block in blocks:
+        circuit = eight_ports(block)
+        _, port_resistance = circuit.slots(builder.devices)
+        matrix = circuit.scattering(port_resistance)
+        for w in range(64):
+            address = coef_address(block, w)
+            data = f32(matrix[w // 8, w % 8])
+            error = builder.engine.apb_write(address, data)
+            operations.append((OP_WRITE, FLAG_ERROR if error else 0, address, data, 0))
+        builder.loaded_blocks.add(block)
+    position, timed, carried, run = builder.phases[-1]
+    builder.script[position:position] = operations
+    builder.phases[-1] = (position + len(operations), timed, carried, run)
+
+
+def block_contents(builder, block):
+    words = []
+    for w in range(64):
+        words.append(builder.engine.memory.read_word(*engine_model.window(coef_address(block, w))))
+    return tuple(words)
+
+
 # scenarios
 
 def scenario_circuits(builder):
@@ -793,11 +839,13 @@ def scenario_circuits(builder):
 
     builder.write(CTRL, 1)
     builder.send(frames_of(channels, 4, excitation))
+    load_blocks_in_flight(builder, range(14, 22))
     builder.read(NONCONV0)
     builder.read(NONCONV1)
     builder.write(NONCONV0, FULL)
     builder.write(NONCONV1, FULL)
     builder.send(frames_of(channels, 4, excitation, start=4))
+    load_blocks_in_flight(builder, range(22, 30))
     final_reads(builder, [0, 2, 3, 4, 5, 12, 63])
 
     # Ports 0 and 1 as a saturated transistor pair, then port 1 as a linear port with a source,
@@ -821,6 +869,7 @@ def scenario_circuits(builder):
 
     builder.send(frames_of(range(17, 23), 3, drive))
     final_reads(builder, [17, 19, 20, 21])
+    load_blocks_in_flight(builder, [30])
 
     # Slot 0 as a series adaptor, on every lane. Lane 2 is the last lane to read table bank 0
     # and then holds slot 0's coefficient for the down-sweep, while no lane reads the bank. A host
@@ -864,6 +913,30 @@ def scenario_circuits(builder):
     builder.send(frames_of(channels, 3, swing))
     final_reads(builder, channels)
 
+    # Every coefficient block now holds a root matrix of its own: blocks 1 to 13 from the
+    # circuits above and the others from the eight-port family, written while passes ran on
+    # other blocks (blocks 0 and 31 during the frames just above). Nine channels put blocks 0
+    # and 31 on every lane, with blocks 10 (01010) and 21 (10101) beside them. An eight-port
+    # channel takes the adaptor set of its block's number, and set 31 lies in table rows 248
+    # to 255, beside the junction segments from 0.72 V up.
+    load_blocks_in_flight(builder, [0, 31])
+    for channel in channels:
+        builder.write(CHAN + 4 * channel, 0)
+    builder.loaded_sets.discard(0)
+    blocks = {34: 0, 35: 31, 36: 10, 37: 21, 38: 0, 39: 31, 40: 31, 41: 21, 42: 0}
+    for channel, block in blocks.items():
+        circuit = driven if block == 10 else eight_ports(block)
+        builder.circuit(channel, circuit, block, block)
+    if len({block_contents(builder, block) for block in range(32)}) != 32:
+        builder.problems.append(f"{builder.name}: two coefficient blocks hold the same words")
+
+    def mixed(channel, frame):
+        phase = 0.6 * frame + 0.4 * channel
+        return 2.5 * math.sin(phase), 1.0 + 0.5 * math.cos(1.5 * phase)
+
+    builder.send(frames_of(sorted(blocks), 2, mixed))
+    final_reads(builder, [34, 35])
+
 
 def scenario_specials(builder):
     # Special operands in the lanes, on four junction ports with plain conductance tables.
@@ -884,6 +957,8 @@ def scenario_specials(builder):
     cancelling = [cancelling_row(depth) for depth in CANCEL_DEPTHS]
     bands += [(range(CANCEL_ROW + number, CANCEL_ROW + number + 1), c0, c1)
               for number, (_, c0, c1) in enumerate(cancelling)]
+    top_zeros = [top_zero_row(sign) for sign in (1, -1)]
+    bands += [(range(row, row + 1), c0, c1) for row, (_, c0, c1) in zip(TOP_ZERO_ROWS, top_zeros)]
     # Port 3's rows from 1.125 V and from 1.25 V have slopes of 2^-126 and -2^-126, for the zero
     # pivots below.
     zero_bands = [(range(200, 208), 2.0 ** -20, 2.0 ** -126), (range(208, 216), 2.0 ** -20, -2.0 ** -126)]
@@ -1005,6 +1080,37 @@ def scenario_specials(builder):
         builder.read(NONCONV0)
         builder.write(NONCONV0, FULL)
     builder.write(TOL, f32(TOLERANCE))
+    final_reads(builder, channels)
+
+    # Exact zeros at the top of the exponent range, in the current of EVI. With exponent fields
+    # of a + b - 100 = 281 the zero sum has the largest exponent before normalization that any
+    # exact zero can have. The result is forced to +0 whatever the leading-zero count, except
+    # that the overflow test comes first, so a count of 26 or less for the zero sum gives
+    # infinity. Each lane gets both rows. The residual is then an exact zero, and so is every
+    # Newton update.
+    for channel in channels:
+        builder.write(CHAN + 4 * channel, 0)
+    for x, c0, c1 in top_zeros:
+        fields = (f32(x) >> 23 & 0xFF) + (f32(c1) >> 23 & 0xFF)
+        if cancelled_bits(x, c0, c1) is not None or fields - 100 != TOP_ZERO_BASE:
+            builder.problems.append(f"{builder.name}: row {(x, c0, c1)} is not an exact zero at"
+                                    f" exponent {TOP_ZERO_BASE}")
+    builder.write(NL_GRID, (TOP_ZERO_GRID & 0xFF) << 16 | (-TOP_ZERO_ROWS[0] & 0xFFFF))
+    channels = [11, 12, 13]
+    for channel in channels:
+        builder.write(CHAN + 4 * channel, alone.chan(2, 2))
+    for turn in range(2):
+        for position, channel in enumerate(channels):
+            row = (position + turn) % 2
+            voltage = TOP_ZERO_OFFSET + row * 2.0 ** TOP_ZERO_GRID
+            builder.write(warm_address(channel, 0), f32(voltage))
+        beats = frames_of(channels, 1, lambda channel, frame: (0.0, 0.0), start=turn)
+        _, updates = trial_pass(builder, beats, builder.engine.tol)
+        if any(fp32.magnitude(update) for update in updates):
+            builder.problems.append(f"{builder.name}: the top zeros leave nonzero updates")
+        builder.send(beats)
+        builder.read(NONCONV0)
+    builder.write(NL_GRID, devices[0].grid_word())
     final_reads(builder, channels)
 
 
@@ -1202,6 +1308,23 @@ CANCEL_ROW = 240
 CANCEL_SLOPE = 60
 CANCEL_OFFSET = -30
 CANCEL_DEPTHS = (-21, -13, -5, 1, 8, 16, 23, 24, 40, 47, None)
+
+# Rows of port 0 whose current x c1 + c0 is an exact zero of terms near 2^127, one with c1 > 0
+# and one with c1 < 0. A product below 2^128 needs a + b <= 381 in exponent fields, so the
+# multiply-add's exponent before normalization, a + b - 100, is at most 281, which these rows
+# reach. The grid unit of 16 V puts the two rows at offsets of 10 V from 10 V and 26 V. The
+# slope keeps the pivot 2 c1 below 2^126, whose reciprocal is then not zero, so a residual left
+# by an inexact zero would show as an update.
+TOP_ZERO_ROWS = (251, 252)
+TOP_ZERO_GRID = 4
+TOP_ZERO_OFFSET = 10.0
+TOP_ZERO_BASE = 281
+
+
+def top_zero_row(sign):
+    # (x, c0, c1) as floats: 10 x 1.5 x 2^124 = 1.875 x 2^127
+    slope = sign * 1.5 * 2.0 ** 124
+    return TOP_ZERO_OFFSET, -TOP_ZERO_OFFSET * slope, slope
 
 
 def cancelling_row(depth):
