@@ -65,42 +65,74 @@ proc late_arrival {term corner} {
     expr {($early + $late) / 2}
 }
 
-# Each macro gets a clock buffer of its own beside its clock pins, fed from a nearby net of
-# its ungated tree that clocks it 4 ps ahead of the mean register arrival. The early clock
-# gives the 50 ps of SRAM input hold a start, and the read data the time that address and
-# write data lose. With the lanes behind their own gates the registers span about 45 ps at
-# SS, so a lead of 15 ps put the earliest macro 64 ps before the latest register. A long
-# branch would slow the registers on that net too, so wire counts against a candidate at 1 ps
-# per 5 um. The best few by a rough estimate of buffer and wire delay are tried and timed.
+# Each macro gets a clock buffer of its own, fed from a net of its ungated tree that clocks it
+# 4 ps ahead of the mean register arrival. The early clock gives the 50 ps of SRAM input hold a
+# start, and the read data the time that address and write data lose. The best few nets by a
+# rough estimate of buffer and wire delay are tried and timed at both corners. Wire counts
+# against a candidate at 1 ps per 5 um. Each ps that the macro buffers on a net have added to
+# the registers below it since the tree was built counts twice, because it moves all of them.
+#
+# Each net is tried with the buffer beside its nearest pin, halfway and beside the SRAM, and
+# with a second buffer beside the net that drives the wire to the first. Buffers always hung
+# beside the SRAMs loaded the small ungated leaves of the tree with their wires, and the bank
+# read flags and the core reset synchronizer on those leaves came 20 to 25 ps late. A single
+# buffer that drives a long wire into the SRAM's 25 fF pin is later at FF, against the
+# registers, than at SS. The timer follows each move and connection without a new estimate.
+proc place_between {from to share} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    list [expr {int($from_x + $share * ($to_x - $from_x))}] [expr {int($from_y + $share * ($to_y - $from_y))}]
+}
+
 set macro_clock_buffer BUFx12_ASAP7_75t_$clock_vt
 set buffer_delay 40.0
 set wire_delay_per_um 0.4
 set wire_cost_per_um 0.2
-set trials 8
+set push_cost 2.0
+set trials 12
+set feed_shapes {{0.0} {0.5} {1.0} {0.0 1.0}}
 set macro_lead 4.0
 set hookup [open $report_dir/cts_macro_clocks.txt w]
-set trees {}
+set driver_arrivals {}
+set tree_loads {}
 dict for {inst pins} $macro_clocks {
     lassign [lindex $pins 0] term port
-    if {![dict exists $trees $port]} {
-        dict set trees $port [tree_nets $port]
-        dict set targets $port [expr {[mean_clock_arrival $port slow] - $macro_lead}]
+    if {![dict exists $driver_arrivals $port]} {
+        set drivers {}
+        dict for {net inversions} [tree_nets $port] {
+            if {$inversions % 2 || [llength [$net getBTerms]]} continue
+            set driver [lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+            set load [lindex [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+            dict set drivers $net [late_arrival $driver slow]
+            dict set tree_loads $net [list $load [late_arrival $load slow]]
+        }
+        dict set driver_arrivals $port $drivers
+        foreach corner {slow fast} {
+            dict set targets $port $corner [expr {[mean_clock_arrival $port $corner] - $macro_lead}]
+        }
     }
     set target [dict get $targets $port]
-    lassign [pin_location $term] x y
+    set pin_place [pin_location $term]
+    lassign $pin_place x y
 
     set ranked {}
-    dict for {net inversions} [dict get $trees $port] {
-        if {$inversions % 2 || [llength [$net getBTerms]]} continue
-        set driver [lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+    dict for {net driver_arrival} [dict get $driver_arrivals $port] {
         set distance inf
         foreach pin [$net getITerms] {
             lassign [pin_location $pin] pin_x pin_y
-            set distance [expr {min($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
+            set gap [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$gap < $distance} {
+                set distance $gap
+                set nearest [list $pin_x $pin_y]
+            }
         }
         set distance [ord::dbu_to_microns $distance]
-        set estimate [expr {[late_arrival $driver slow] + $buffer_delay + $wire_delay_per_um * $distance}]
-        lappend ranked [list [expr {abs($estimate - $target) + $wire_cost_per_um * $distance}] $net $distance $estimate]
+        set miss inf
+        foreach buffers {1 2} {
+            set estimate [expr {$driver_arrival + $buffers * $buffer_delay + $wire_delay_per_um * $distance}]
+            set miss [expr {min($miss, abs($estimate - [dict get $target slow]))}]
+        }
+        lappend ranked [list [expr {$miss + $wire_cost_per_um * $distance}] $net $distance $nearest]
     }
 
     set name [string map {/ _ . _ \\ {} [ {} ] {}} [$inst getName]]_clock
@@ -111,26 +143,60 @@ dict for {inst pins} $macro_clocks {
     foreach pair $pins {
         [lindex $pair 0] connect $output
     }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    set feed [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_feed]
+    set feed_net [odb::dbNet_create $block ${name}_feed_net]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    $feed setPlacementStatus PLACED
 
     set best {}
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
-        lassign $candidate - net distance estimate
-        [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        set arrival [late_arrival $term slow]
-        set cost [expr {abs($arrival - $target) + $wire_cost_per_um * $distance}]
-        puts [format "macro clock trial %s %s %.1f um estimate %.1f arrival %.1f" [$inst getName] [$net getName] $distance $estimate $arrival]
-        if {![llength $best] || $cost < [lindex $best 0]} {
-            set best [list $cost $arrival $net $distance]
+        lassign $candidate - net distance nearest
+        lassign [dict get $tree_loads $net] load before
+        foreach shape $feed_shapes {
+            if {[llength $shape] > 1} {
+                $feed setLocation {*}[place_between $nearest $pin_place [lindex $shape 0]]
+                [$feed findITerm A] connect $net
+                [$buffer findITerm A] connect $feed_net
+            } else {
+                [$buffer findITerm A] connect $net
+            }
+            $buffer setLocation {*}[place_between $nearest $pin_place [lindex $shape end]]
+            set cost [expr {$wire_cost_per_um * $distance}]
+            set arrivals {}
+            foreach corner {slow fast} {
+                set arrival [late_arrival $term $corner]
+                dict set arrivals $corner $arrival
+                set cost [expr {$cost + abs($arrival - [dict get $target $corner])}]
+            }
+            set push [expr {max(0.0, [late_arrival $load slow] - $before)}]
+            set cost [expr {$cost + $push_cost * $push}]
+            puts [format "macro clock trial %s %s %.1f um, buffers at %s, arrival %.1f ps at SS and %.1f at FF, push %.1f" \
+                [$inst getName] [$net getName] $distance $shape [dict get $arrivals slow] [dict get $arrivals fast] $push]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $net $distance $nearest $shape $arrivals $push]
+            }
+            [$buffer findITerm A] disconnect
+            [$feed findITerm A] disconnect
         }
-        [$buffer findITerm A] disconnect
     }
-    lassign $best - arrival net distance
-    [$buffer findITerm A] connect $net
-    puts $hookup [format "%-48s from %-28s %6.1f um, arrival %6.1f ps against a target of %6.1f ps" \
-        [$inst getName] [$net getName] $distance $arrival $target]
+
+    lassign $best - net distance nearest shape arrivals push
+    if {[llength $shape] > 1} {
+        $feed setLocation {*}[place_between $nearest $pin_place [lindex $shape 0]]
+        [$feed findITerm A] connect $net
+        [$buffer findITerm A] connect $feed_net
+    } else {
+        [$feed findITerm Y] disconnect
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $feed_net
+        [$buffer findITerm A] connect $net
+    }
+    $buffer setLocation {*}[place_between $nearest $pin_place [lindex $shape end]]
+    puts $hookup [format "%-48s from %-28s %6.1f um, buffers at %-7s arrival %6.1f ps at SS and %6.1f ps at FF against %6.1f and %6.1f, %4.1f ps on the net" \
+        [$inst getName] [$net getName] $distance $shape [dict get $arrivals slow] [dict get $arrivals fast] \
+        [dict get $target slow] [dict get $target fast] $push]
 }
 close $hookup
 detailed_placement

@@ -107,3 +107,14 @@ Records
   while channels run on blocks 0 and 31 with their adaptor coefficients from
   the table rows, and the exact-zero cancellation given a sum whose wrong
   leading-zero count shows at the probes.
+- ``clock_skew.rst``: the skew at SS traced to the SRAM clock buffers hung
+  beside their macros on small leaves of the ungated tree. Each SRAM is now
+  fed from the net, the middle or its own side, or through two buffers, by
+  trial at both corners, and skew fell from 52.9 to 31.4 ps
+  (``clock-macro-feed``).
+- ``route_overflow.rst``: the global-route overflow traced to a hub of all
+  lanes' capture registers above the central banks, bank output registers
+  pulled away from their banks and an unlimited corridor under the table
+  banks. Limits on the hub and the corridor and strips for the output
+  registers cut it in one placement draw and raised it in another, so none
+  was kept.
