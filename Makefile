@@ -70,12 +70,14 @@ signoff:
 	cat $(BUILD)/reports/signoff.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-# Six cores keep a whole run within the machine's memory.
+# Six cores keep a whole run within the machine's memory. SIGNOFF_RUN_ARGS=--release holds the
+# run of make signoff to the release bars.
 SIGNOFF_THREADS ?= 6
+SIGNOFF_RUN_ARGS ?=
 
 signoff-run: gds
 	@mkdir -p $(LOGS)
-	$(SIGNOFF) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff 2>&1 | tee $(LOGS)/signoff.log; \
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) --out $(BUILD)/signoff 2>&1 | tee $(LOGS)/signoff.log; \
 		status=$${PIPESTATUS[0]}; \
 		[[ $$status -eq 0 && $$(grep '^SIGNOFF ' $(LOGS)/signoff.log | tail -n 1) =~ ^SIGNOFF\ PASS ]]
 

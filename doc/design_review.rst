@@ -11,7 +11,8 @@ from step 8 and T = 960. Row 27 was found by the power runs on the routed
 layout, and rows 28 to 31 in the review of the clock gates that answer it.
 Row 32 records the review of the changes that close rows 23 and 25. Row 33
 was found by the float64 reference and fixed in the program after the RTL
-freeze. A row marked open has no fix in the design yet, and a
+freeze. Rows 34 to 39 come from the closure of the block for hand-off: the
+clock tree's margin, the global routes and four gaps in the bench. A row marked open has no fix in the design yet, and a
 row of severity none records what was checked in a change without a fault.
 The fixes are described in the document *Hasparren-WDF engine
 specification*.
@@ -412,3 +413,66 @@ all run in ``test=circuits``.
        vector generator now stops when a physical channel is more than 0.1
        away from the float64 reference, and it stops on the old program.
      - ``test=circuits`` (channels 20 to 22), the generator's float64 check
+   * - 34
+     - The core_clk skew at SS was 52.9 ps against 60 ps, and it held only
+       because the SRAM clocks led the registers by 4 ps. The SRAM clock
+       buffers, placed beside their macros, loaded small leaves of the
+       ungated tree with up to 101 um of wire, so the bank read flags and the
+       core reset synchronizer on those leaves came 20 to 25 ps late, and a
+       later ECO could have broken the target.
+     - minor
+     - Fixed in the clock tree stage. Each SRAM is fed from a tree net
+       through a buffer beside the net, halfway, beside the SRAM or through
+       two buffers, chosen by trial at SS and FF with the delay added to the
+       net's own registers counted. Skew at SS went to 31.4 ps, against the
+       aim of 45 ps (run record *Clock skew margin*).
+     - ``make targets``, sign-off's clocks check
+   * - 35
+     - Global routing ended 1,984 tracks over the derated capacity, on M2,
+       M4 and M6 above the central banks and over table bank 2. Detailed
+       routing cleared it, but a production flow starts detailed routing with
+       no overflow.
+     - minor
+     - Open. The overflow was traced to the hub where every lane's capture
+       registers meet the read data of all twelve banks, to bank output
+       registers pulled away from their banks, and to the corridor under the
+       table banks. Limits on the hub and corridor and strips for the output
+       registers cut it to 294 tracks in one placement draw and raised it to
+       3,089 in another, so none was kept (run record *Bank output registers
+       and global-route overflow*). Lane regions and scan links kept within
+       a clock-gate group are the next steps.
+     - the router's report in every layout run, sign-off's routing check
+   * - 36
+     - No bench case loaded all 32 coefficient blocks, so no lane read a
+       block above 13 and bit 4 of the block number never reached a lane's
+       coefficient row.
+     - serious
+     - Fixed in the bench. ``test=circuits`` loads root matrices into all 32
+       blocks while passes run, and nine channels run on blocks 0, 10, 21
+       and 31 on every lane, with their adaptor sets from the table rows. A
+       lane coefficient row without bit 4 fails at beat 184.
+     - ``test=circuits``
+   * - 37
+     - The bench timed no APB register access, so a slow bridge would pass.
+     - minor
+     - See the bench's register access bound (document *Hasparren-WDF
+       engine interface*, section *APB*).
+     - ``test=frames``, ``test=resets``
+   * - 38
+     - The bench timed no memory or register access in the first cycles
+       after a reset, the case in which a handshake that a reset leaves out
+       of step would show.
+     - minor
+     - See the bench's bound after a reset (document *Hasparren-WDF engine
+       interface*, section *Resets*).
+     - ``test=resets``
+   * - 39
+     - The exact-zero cancellation reached the zero path, whose result is
+       forced to zero, so a wrong leading-zero count could not show.
+     - minor
+     - A sum that cancels to exactly zero at the largest exponent that a
+       zero can have before normalization turns the probes to infinity for
+       a count of 26 or less. A wrong count of 27 to 126 cannot reach a port
+       under the specified behaviour and stays a listed weakness (run record
+       *All coefficient blocks, and the count of an exact zero*).
+     - ``test=circuits``
