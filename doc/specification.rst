@@ -980,28 +980,32 @@ at a flop at the registers' insertion delay and ends at a gate that the clock
 reaches about 235 ps earlier. At SS the worst of these paths kept 348 ps of
 setup slack in run ``gate-final``. The extra level costs one gate delay on
 the lane branches, and the tree builder does not balance it against the
-ungated sinks, so the registers' arrivals spread further. Each macro's clock buffer is hooked to the ungated
-tree after the tree is built, 4 ps ahead of the mean register arrival (a
-15 ps lead gave 64.2 ps of skew with the lane gates in). The target check
-(``make targets``) takes the clock arrivals without derates over every
-register and SRAM clock pin, and gives on the final layout (run
-``coefficient-order``):
+ungated sinks, so the registers' arrivals spread further. The SRAM clock pins
+leave the tree before it is built and are hooked to a net of the ungated tree
+after, 4 ps ahead of the mean register arrival (a 15 ps lead gave 64.2 ps of
+skew with the lane gates in). A buffer beside the SRAM would load the net with
+the whole wire, and the small leaves near the bank row then clocked their own
+registers (the bank read flags and the core reset synchronizer) 20 to 25 ps
+late. Each SRAM is therefore tried from its best nets through a buffer beside
+the net, halfway or beside the SRAM, or through two buffers, and the choice
+counts the miss at SS and FF, the wire, and twice the delay that the SRAM
+buffers have added to the net's registers. The target check (``make
+targets``) takes the clock arrivals without derates over every register and
+SRAM clock pin, and gives on the final layout (run ``clock-macro-feed``):
 
 =========================  ===========  ===========  ========
 Figure                     SS           FF           Target
 =========================  ===========  ===========  ========
-Insertion delay            318.2 ps     177.7 ps     380 ps
-Skew                       52.9 ps      28.2 ps      60 ps
-Insertion with 5% OCV      334.1 ps     186.6 ps     none
-Skew with 5% OCV           92.0 ps      51.5 ps      none
+Insertion delay            305.1 ps     174.4 ps     380 ps
+Skew                       31.4 ps      22.5 ps      60 ps
+Insertion with 5% OCV      320.4 ps     183.1 ps     none
+Skew with 5% OCV           72.8 ps      47.2 ps      none
 =========================  ===========  ===========  ========
 
-The gates on the lanes' stage registers widened the skew at SS from 44.4 ps
-(run ``gate-final``) to 50.4 ps (run ``stage-gates``), and the netlist of
-T = 968 placed differently and gives 52.9 ps. Its ends are the SRAM clock
-pins, which the tree clocks early for their input hold (the ingress queue at
-265.3 ps), and the core reset synchronizer and two bank read flags (up to
-318.2 ps). The registers alone span 43.2 ps.
+The registers alone span 28.7 ps at SS (276.4 to 305.1 ps), and the SRAM clock
+pins arrive at 273.7 to 292.8 ps, so the SRAM lead could grow by about 13 ps
+before the skew reached 45 ps. The earliest sinks are the egress queue and
+state bank 2, and the latest are lane 1's excitation registers.
 
 The derated skew is the latest late arrival less the earliest early one,
 with no pessimism removed, and is printed for information. Clock gates' own

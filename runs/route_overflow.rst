@@ -205,8 +205,13 @@ change was not kept.
 What is left
 ------------
 
-The flow is unchanged, and its overflow at global route stays where it was
-(1,984 tracks with the default seed). What we traced holds for every draw:
+The placement flow is unchanged. The new clock tree stage of run
+``clock-macro-feed`` (run record *Clock skew margin*) then moved the overflow
+at global route to 2,462 tracks, 2,062 after the repair on the global routes
+(the router's report: "1947 gcell edges exceed the adjusted capacity by 2062
+tracks; all have free tracks", tightest area 107% of what detailed routing can
+fill, 0.3% of the die above 100%), and detailed routing again ended with no
+violation. This is the final layout's figure. What we traced holds for every draw:
 the capture registers of the three lanes meet the read data of all twelve
 banks in one hub, their scan links, clock leaves and hold buffers arrive after
 global placement (the hub's overflow more than tripled between the legal placement and
