@@ -180,6 +180,49 @@ change only on the edge that raises ``apb_pready``, and hold their values
 until the next access ends. An APB reset clears ``apb_pslverr`` and leaves
 ``apb_prdata`` as it was.
 
+Access time
+-----------
+
+We count an access in ``apb_clk`` cycles from the cycle in which its setup
+phase starts to the edge that ends it with ``apb_pready`` high, so a transfer
+without wait states would count two. A register access, and an access that
+ends with a decode error, takes exactly five cycles, three of them wait
+states. The bound of a memory window access is derived in `Requests that
+meet`_.
+
+A register access takes five because of the handshake between the halves. The
+edge that ends the setup phase flips the request toggle. The core half sees
+the flip on its second ``core_clk`` edge after it, through the two-flop
+synchronizer, starts the access on the third, decodes it on the fourth and
+performs it in the register block on the fifth, and its acknowledge toggle
+flips on the sixth (the fifth after a decode error). With a crossing wire of
+up to one core period each way and an extra edge in the core half's
+synchronizer, the acknowledge reaches the APB half 3.8 to 8.6 ns after the
+setup edge, clear of both ``apb_clk`` edges around it. The APB half's
+synchronizer therefore takes it on the second edge and passes it on the third,
+``apb_pready`` rises after the fourth, and the fifth ends the transfer.
+
+An access that starts within four cycles after a reset port rises may take
+longer:
+
+=================================================  ==============================
+Access starts within four cycles after             Longest access
+=================================================  ==============================
+``core_rst_n`` rises                               one cycle more than usual,
+                                                   or it ends with ``apb_pslverr``
+``apb_rst_n`` rises, alone or with ``core_rst_n``  three cycles more than usual
+=================================================  ==============================
+
+After a core reset, the APB half may still see the core in reset at the
+setup edge. If it still does in the access phase, the access ends with
+``apb_pslverr`` on the third edge, and otherwise the request leaves one edge
+late. After an APB reset the half leaves reset on the second or third edge
+after the release and issues a request on the edge after that, so an access
+that starts in the first cycle after the release issues on its third or
+fourth edge instead of the first. A register access that starts in the first
+cycles after the release therefore ends within six cycles after a core reset
+and within eight after an APB reset.
+
 Registers
 ---------
 
@@ -389,7 +432,8 @@ either normally or with ``apb_pslverr`` and no effect.
 
 After ``apb_rst_n`` rises, the APB half leaves reset on the second or third
 ``apb_clk`` edge. An access that starts in the first cycle after the release
-is held with ``apb_pready`` low until then and completes normally.
+is held with ``apb_pready`` low until then and completes normally. Section
+`Access time`_ gives how long such accesses take.
 
 Scan
 ====

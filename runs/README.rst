@@ -118,3 +118,7 @@ Records
   banks. Limits on the hub and the corridor and strips for the output
   registers cut it in one placement draw and raised it in another, so none
   was kept.
+- ``mutant_survivors.rst``: the mutant draws on the project's own
+  configuration, each survivor applied by hand, and the bench's new bounds on
+  APB register accesses (5 ``apb_clk`` cycles) and on accesses just after a
+  reset.

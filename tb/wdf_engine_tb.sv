@@ -431,6 +431,63 @@ module wdf_engine_tb;
     return 5 + int'($floor(real'(11 + bank_wait) * core_period_ns / APB_PERIOD_NS));
   endfunction
 
+  // APB register accesses, and accesses that end on a decode error: the acknowledge toggle
+  // reaches the APB half 3.8 to 8.6 ns after the edge that ends the setup phase, crossing wires
+  // and an extra synchronizer edge included, so the transfer ends on the fifth edge. One that starts
+  // within four cycles of a release may take longer. After a core reset the APB half may see the
+  // core in reset at the setup edge and issue the request one edge later. After an APB reset it
+  // issues nothing before the third or fourth edge after the release, three edges more at worst.
+  localparam int REGISTER_WAIT_BOUND = 5;
+  localparam int CORE_RESET_EXTRA = 1;
+  localparam int APB_RESET_EXTRA = 3;
+
+  int apb_register_wait_max = 0;
+  int register_accesses = 0;
+  int apb_reset_wait_max = 0;
+  int reset_accesses = 0;
+
+  task automatic note_access_wait(input bit write, input logic [15:0] address, input int cycles,
+                                  input bit error);
+    int bound;
+    int extra;
+    bit memory;
+    if (!core_rst_n || !apb_rst_n || core_reset_at >= request_start || apb_reset_at >= request_start
+        || request_start < core_release_at || request_start < apb_release_at) begin
+      return;
+    end
+    memory = memory_window(address);
+    bound = memory ? apb_wait_bound : REGISTER_WAIT_BOUND;
+    extra = 0;
+    if (request_start < apb_release_at + 4.0 * APB_PERIOD_NS) begin
+      extra = APB_RESET_EXTRA;
+    end else if (request_start < core_release_at + 4.0 * APB_PERIOD_NS) begin
+      extra = CORE_RESET_EXTRA;
+    end
+    if (extra > 0) begin
+      reset_accesses = reset_accesses + 1;
+      if (cycles > apb_reset_wait_max) begin
+        apb_reset_wait_max = cycles;
+      end
+      if (apb_wait_bound > 0 && cycles > bound + extra) begin
+        if (extra == APB_RESET_EXTRA) begin
+          fail($sformatf("APB %s of %h, started %0.1f ns after the APB reset ended, took %0d apb_clk cycles, more than the bound of %0d",
+                         write ? "write" : "read", address, request_start - apb_release_at, cycles, bound + extra));
+        end
+        fail($sformatf("APB %s of %h, started %0.1f ns after the core reset ended, took %0d apb_clk cycles, more than the bound of %0d",
+                       write ? "write" : "read", address, request_start - core_release_at, cycles, bound + extra));
+      end
+    end else if (!memory) begin
+      register_accesses = register_accesses + 1;
+      if (cycles > apb_register_wait_max) begin
+        apb_register_wait_max = cycles;
+      end
+      if (cycles != bound) begin
+        fail($sformatf("APB register %s of %h took %0d apb_clk cycles, not %0d",
+                       write ? "write" : "read", address, cycles, bound));
+      end
+    end
+  endtask
+
   // A transfer starts at once and ends after the edge that completes it, or when the APB reset
   // cuts it off. The bus is driven 1 ns after apb_clk edges with blocking assignments: Verilator
   // reorders nonblocking ones from one process when a transfer follows another in the same step.
@@ -478,6 +535,7 @@ module wdf_engine_tb;
             response_done = 1'b1;
             progress_cycle = core_cycle;
             note_memory_wait(request_write, request_address, waited + 2, apb_pslverr);
+            note_access_wait(request_write, request_address, waited + 2, apb_pslverr);
             break;
           end
           waited = waited + 1;
@@ -1403,6 +1461,81 @@ module wdf_engine_tb;
     apb_read_check(CTRL_REG, 32'h0, 32'hFFFF_FFFF, 1'b0, what);
   endtask
 
+  // Each reset alone and both together, at the minimum length, with a register or memory access
+  // started in each of the first five apb_clk cycles after the release; note_access_wait times
+  // every one. After an APB reset alone the access must complete normally, and after a core
+  // reset it may end with pslverr and no effect only if it starts within four cycles.
+  task automatic accesses_after_resets();
+    logic [15:0] address;
+    logic [31:0] word;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    reset_kind_t kind;
+    string kind_name [3];
+    string access_name [3];
+    string what;
+    bit core_first;
+    real gap;
+    int counted;
+
+    kind_name = '{"core", "APB", "both"};
+    access_name = '{"ID read", "state read", "state write"};
+    address = STATE_WINDOW + 16'h1FFC;
+    read_word(address, word, "accesses after resets");
+    counted = reset_accesses;
+    for (int index = 0; index < 3; index++) begin
+      kind = index == 0 ? RESET_CORE : index == 1 ? RESET_APB : RESET_BOTH;
+      for (int delay = 0; delay < 5; delay++) begin
+        for (int access = 0; access < 3; access++) begin
+          what = $sformatf("%s reset, %s in cycle %0d after the release", kind_name[index],
+                           access_name[access], delay);
+          wait_apb_cycles(2);
+          #(random_ns(0.0, APB_PERIOD_NS));
+          core_first = 1'($urandom_range(0, 1));
+          gap = random_ns(0.0, 10.0);
+          case (kind)
+            RESET_CORE: pulse_core_reset(RESET_NS);
+            RESET_APB: pulse_apb_reset(RESET_NS);
+            default: begin
+              fork
+                begin
+                  #(core_first ? 0.0 : gap);
+                  pulse_core_reset(RESET_NS);
+                end
+                begin
+                  #(core_first ? gap : 0.0);
+                  pulse_apb_reset(RESET_NS);
+                end
+              join
+            end
+          endcase
+          #(real'(delay) * APB_PERIOD_NS + random_ns(0.0, APB_PERIOD_NS));
+          case (access)
+            0: apb_transfer(1'b0, ID_REG, 32'h0, rdata, error, done);
+            1: apb_transfer(1'b0, address, 32'h0, rdata, error, done);
+            default: apb_transfer(1'b1, address, word, rdata, error, done);
+          endcase
+          if (!done) begin
+            fail($sformatf("%s: cut off", what));
+          end
+          if (error && (kind == RESET_APB || request_start >= core_release_at + 4.0 * APB_PERIOD_NS)) begin
+            fail($sformatf("%s: ended with pslverr", what));
+          end
+          if (!error && access < 2 && rdata !== (access == 0 ? ID_BASE | 32'(lanes) : word)) begin
+            fail($sformatf("%s: read %h", what, rdata));
+          end
+        end
+      end
+    end
+    if (reset_accesses - counted != 36) begin
+      fail($sformatf("accesses after resets: %0d of 36 timed", reset_accesses - counted));
+    end
+    wait_apb_cycles(SETTLE_APB_CYCLES);
+    $display("accesses after resets: %0d timed, at most %0d apb_clk cycles", reset_accesses - counted,
+             apb_reset_wait_max);
+  endtask
+
   // runs
 
   task automatic read_identity();
@@ -1613,6 +1746,7 @@ module wdf_engine_tb;
         plan_send = '{'{1, 0}, '{1, 6}, '{0, 0}};
         reset_sweeps();
         scan_mode_reset();
+        accesses_after_resets();
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
@@ -1652,6 +1786,14 @@ module wdf_engine_tb;
     if (memory_accesses > 0) begin
       $display("%0d memory accesses, bound %0d apb_clk cycles", memory_accesses, apb_wait_bound);
       $display("FIGURE apb_wait_max %0d", apb_wait_max);
+    end
+    if (register_accesses > 0) begin
+      $display("%0d register accesses, bound %0d apb_clk cycles", register_accesses, REGISTER_WAIT_BOUND);
+      $display("FIGURE apb_register_wait_max %0d", apb_register_wait_max);
+    end
+    if (reset_accesses > 0) begin
+      $display("%0d accesses within four apb_clk cycles of a reset's release", reset_accesses);
+      $display("FIGURE apb_reset_wait_max %0d", apb_reset_wait_max);
     end
     $display("%0d core cycles", core_cycle);
     $display("BENCH PASS");
