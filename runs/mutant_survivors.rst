@@ -44,7 +44,8 @@ Inverted clock on lane 2's register-file word 25   survives; the program never r
 (seed 2, 9)                                        writes it
 Flight count loaded a cycle early (seed 2, 102)    survives; it moves ``STATUS.BUSY`` by one core cycle,
                                                    which no sound check can place
-Lane 1 infinite pivot taken as NaN (seed 3, 17)    survives; no run has an infinite pivot on any lane
+Lane 1 infinite pivot taken as NaN (seed 3, 17)    survives; an infinite pivot gives exactly the ports of a
+                                                   NaN pivot
 Lane 0 decode enable without its first-step term   survives, no equivalence run
 (seed 3, 29)
 Lane 0 table request kept through reset            survives, equivalence run without an answer
@@ -128,6 +129,43 @@ the bench counted no NR1 or NR3 with an infinite pivot on any lane in
 ``test=circuits`` and ``test=edges``. A proof needs the data path from NR1
 through the register file to NR4, which the program ROM drives, and we did
 not try one.
+
+The ``specials`` part of ``test=circuits`` now ends with channels 23 to 25,
+each a conductance on port 3 alone on its node, in one pass. Port 3's slope of
+``1.5 x 2^127`` gives a Jacobian that overflows, so the last pivot of every
+iteration is +inf and its seed +0. The generator checks that all twelve last
+pivots are +inf, and with a start voltage in the band of slope 2^-126 it stops
+on pivots of ``0x1000000``. A probe in a scratch copy of the RTL saw an
+infinite pivot in four NR1, NR2, NR3 and NR4 each, on every lane. The model
+gives a NaN reciprocal and suppressed updates, so ``NONCONV0`` reads
+``0x03800000`` and the warm-start rows keep 0.3 V (``0x3E99999A``). The bench
+compares these reads and the probes bit by bit.
+
+The mutant still passes, and it is equivalent at the ports. It only differs
+for an exponent field of 255 with a zero fraction, where it hands NR1 the
+canonical NaN as pivot and seed instead of +/-inf and +/-0. By the
+specification an FMA with a NaN operand and ``inf x 0`` both give
+``0x7FC00000``, so NR1 writes the same ``E``, and NR2 to NR4 then have a NaN
+operand in both designs. The pivot and the seed feed nothing else, since the
+search keeps the unreplaced value and the tiny-pivot flag is taken from it.
+``Y[k]``, the multipliers, ``dv``, the suppressed update and the flag are
+therefore the same, and no test at the ports can tell the two apart. The same
+probe in the planted mutant showed lane 1 handing NR1 to NR4 ``0x7FC00000`` as
+pivot and seed, where lanes 0 and 2 had ``0x7F800000`` and +0, and the run
+passed.
+
+==========================  ==============================  ==============================
+``test=circuits``           Vectors of before               New vectors
+==========================  ==============================  ==============================
+design                      passes, 414,825 core cycles     passes, 422,913 core cycles
+mutant 17 planted by hand   passes                          passes
+==========================  ==============================  ==============================
+
+The mutant was planted in lane 1 only, with a parameter that ``g_lane[1]``
+sets. The pass adds 8,088 core cycles (1.9%). On a loaded machine, with three
+threads, the run took 46.4 s before and 47.0 s and 38.7 s after, so the
+difference is lost in the load. Only ``test=circuits`` reads the changed
+vectors, and the other runs were not repeated.
 
 Lane 0 decode enable (seed 3, 29). Lane 0 has a sample in every pass, so the
 first-step term matters only in the first pass after a reset, where

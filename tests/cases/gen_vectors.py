@@ -1113,6 +1113,26 @@ def scenario_specials(builder):
     builder.write(NL_GRID, devices[0].grid_word())
     final_reads(builder, channels)
 
+    # Infinite pivots. Port 3 alone on its node has a Jacobian of 2 x 1.5 x 2^127, which
+    # overflows, so the last pivot of every iteration is +inf. Its seed is zero and NR1 gives
+    # inf x 0, the canonical NaN, exactly as a NaN pivot would, so the updates are suppressed
+    # and the flag is set. One pass puts a channel on every lane.
+    for channel in channels:
+        builder.write(CHAN + 4 * channel, 0)
+    builder.write(NONCONV0, FULL)
+    overflowing = Circuit("conductance alone on its node", {3: (1, 0)}, {}, {3}, probes=(3, 3),
+                          warm=(0.0, 0.0, 0.0, 0.3))
+    channels = [23, 24, 25]
+    for channel in channels:
+        builder.circuit(channel, overflowing, 4, 2)
+    beats = frames_of(channels, 1, lambda channel, frame: (0.0, 0.0))
+    last = [pivot for _, step, pivot in chosen_pivots(builder, beats) if step == 3]
+    if len(last) != 4 * len(channels) or set(last) != {INFINITY}:
+        builder.problems.append(f"{builder.name}: last pivots {sorted({hex(pivot) for pivot in last})}"
+                                f" are not the infinities chosen")
+    builder.send(beats)
+    final_reads(builder, channels)
+
 
 def meeting_sweep(builder, channels, excitation, start):
     # Host writes that meet the lanes' own writes of a warm-start row. The two channels share

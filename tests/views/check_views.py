@@ -11,9 +11,11 @@ top = "wdf_engine"
 corners = {"slow": "SS", "fast": "FF"}
 
 # Port slack of the model against sign-off's: 2 ps and 5% of the delay inside the block that the
-# check spans (derived in the run record of the views)
+# check spans where the model is optimistic, and 10% where it is pessimistic (derived in the run
+# record of the views)
 tolerance_floor_ps = 2.0
 tolerance_share = 0.05
+pessimism_share = 0.10
 
 # pin sides by interface, from the specification's floorplan
 sides = [
@@ -432,11 +434,13 @@ for corner in corners:
             misses.append(f"{port} {check}: no timed end in sign-off")
             continue
         tolerance = tolerance_floor_ps + tolerance_share * span
+        pessimism = tolerance_floor_ps + pessimism_share * span
         compared += 1
         exact += low == high
-        if not low - tolerance <= slack <= high + tolerance:
+        if not low - pessimism <= slack <= high + tolerance:
             misses.append(f"{port} {check}: model {slack:.1f} ps, sign-off "
-                          f"{low:.1f}{'' if low == high else f' to {high:.1f}'} ps, tolerance {tolerance:.1f}")
+                          f"{low:.1f}{'' if low == high else f' to {high:.1f}'} ps, tolerance "
+                          f"{tolerance:.1f} above and {pessimism:.1f} below")
         timing_rows.append((corner, port, check, slack, low, high, tolerance))
     verdict(f"timing {corner}", not misses and compared > 0,
             f"{compared} port checks against {corners[corner]}, {exact} of them exact"

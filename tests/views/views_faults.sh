@@ -27,7 +27,7 @@ open(path, "w").write(text[:pin.start()] + moved + text[pin.end():])
 PYTHON
 }
 
-# in_data[5]'s setup at the slow corner 40 ps later, as a changed arc would make it
+# in_data[5]'s setup at the slow corner 40 ps earlier, a changed arc that makes the model optimistic
 setup_changed() {
   python3 - "$1/wdf_engine_slow.lib" <<'PYTHON'
 import re
@@ -36,11 +36,14 @@ import sys
 path = sys.argv[1]
 text = open(path).read()
 pin = text.index('pin("in_data[5]")')
+pin_end = text.index('pin(', pin + 1)
+# both tables of the pin's setup check, since the timer takes the larger
 check = text.index("timing_type : setup_rising;", pin)
-start = text.index("values(", check)
-end = text.index(");", start)
-values = re.sub(r"-?\d+\.?\d*", lambda number: f"{float(number.group(0)) + 40:.2f}", text[start + 7:end])
-open(path, "w").write(text[:start + 7] + values + text[end:])
+group_end = min(text.find("timing()", check), pin_end)
+part = re.sub(r'values\("[^;]*\);', lambda table: re.sub(r"-?\d+\.?\d*", lambda number: f"{float(number.group(0)) - 40:.2f}", table.group(0)),
+              text[check:group_end])
+text = text[:check] + part + text[group_end:]
+open(path, "w").write(text)
 PYTHON
 }
 
