@@ -8,38 +8,50 @@ Hold is the worst hold slack of the same report, at the fast corner once the
 tree is built. Sign-off's own figures for a routed layout are in its record
 and in ``signoff.csv``.
 
-===========================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
-Run                          Stage         WNS (ps)    TNS (ns)    Hold (ps)   Overflow  DRC  Cells       Area (um2)
-===========================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
-``synth-l6``                 placement     -97         -5.3        -30         n/a       n/a  173,635     35,311
-``place-l3``                 placement     -177        -8.95       -30         n/a       n/a  95,223      28,313
-``place-l3-predecode``       placement     -124        -0.63       -30         n/a       n/a  unrecorded  unrecorded
-``place-l3-repair``          placement     0           0           -30         n/a       n/a  96,154      28,539
-``route-l3-first``           ECO           0           0           6.0         794       0    unrecorded  unrecorded
-``route-l3-clean``           GDS           0           0           6.0         907       0    98,640      28,948
-``ir-macro-grid``            GDS           0           0           5.9         1,866     0    98,410      28,937
-``gate-lanes``               GDS           0           0           6.1         1,867     0    100,412     29,210
-``gate-two-level``           GDS           0           0           6.1         2,031     0    98,554      28,970
-``gate-final``               GDS           0           0           6.1         1,146     0    99,130      29,013
-``hold-margin``              GDS           0           0           9.7         1,146     0    101,123     29,130
-``clean-checkout``           GDS           0           0           9.7         1,146     0    101,123     29,130
-``stage-gates``              GDS           0           0           9.8         3,261     0    99,314      28,943
-``stage-gates-clean``        GDS           0           0           9.8         3,261     0    99,314      28,943
-``grt-rounds``               global route  unrecorded  unrecorded  unrecorded  3,261     n/a  unrecorded  unrecorded
-``place-grt-capacity``       global route  unrecorded  unrecorded  unrecorded  4,042     n/a  unrecorded  unrecorded
-``place-rc90``               global route  unrecorded  unrecorded  unrecorded  3,699     n/a  unrecorded  unrecorded
-``place-padding-gpl``        GDS           unrecorded  unrecorded  unrecorded  953       0    unrecorded  unrecorded
-``route-padding``            GDS           0           0           7.9         886       0    100,371     29,025
-``table-channels``           GDS           0           0           9.9         1,989     0    98,725      29,002
-``route-padding-clean``      GDS           0           0           7.9         886       0    100,371     29,025
-``synth-lanes``              synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  146,280     unrecorded
-``synth-file81``             synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  133,467     unrecorded
-``synth-file81-ports2``      synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  128,814     unrecorded
-``eco-hold13``               GDS           0           0           12.2        886       0    102,920     29,174
-``coefficient-order``        GDS           0           0           10.0        1,984     0    98,402      28,902
-``coefficient-order-clean``  GDS           0           0           10.0        1,984     0    98,402      28,902
-``views-trial``              views         0           0           10.0        1,984     0    98,402      28,902
-===========================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
+===============================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
+Run                              Stage         WNS (ps)    TNS (ns)    Hold (ps)   Overflow  DRC  Cells       Area (um2)
+===============================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
+``synth-l6``                     placement     -97         -5.3        -30         n/a       n/a  173,635     35,311
+``place-l3``                     placement     -177        -8.95       -30         n/a       n/a  95,223      28,313
+``place-l3-predecode``           placement     -124        -0.63       -30         n/a       n/a  unrecorded  unrecorded
+``place-l3-repair``              placement     0           0           -30         n/a       n/a  96,154      28,539
+``route-l3-first``               ECO           0           0           6.0         794       0    unrecorded  unrecorded
+``route-l3-clean``               GDS           0           0           6.0         907       0    98,640      28,948
+``ir-macro-grid``                GDS           0           0           5.9         1,866     0    98,410      28,937
+``gate-lanes``                   GDS           0           0           6.1         1,867     0    100,412     29,210
+``gate-two-level``               GDS           0           0           6.1         2,031     0    98,554      28,970
+``gate-final``                   GDS           0           0           6.1         1,146     0    99,130      29,013
+``hold-margin``                  GDS           0           0           9.7         1,146     0    101,123     29,130
+``clean-checkout``               GDS           0           0           9.7         1,146     0    101,123     29,130
+``stage-gates``                  GDS           0           0           9.8         3,261     0    99,314      28,943
+``stage-gates-clean``            GDS           0           0           9.8         3,261     0    99,314      28,943
+``grt-rounds``                   global route  unrecorded  unrecorded  unrecorded  3,261     n/a  unrecorded  unrecorded
+``place-grt-capacity``           global route  unrecorded  unrecorded  unrecorded  4,042     n/a  unrecorded  unrecorded
+``place-rc90``                   global route  unrecorded  unrecorded  unrecorded  3,699     n/a  unrecorded  unrecorded
+``place-padding-gpl``            GDS           unrecorded  unrecorded  unrecorded  953       0    unrecorded  unrecorded
+``route-padding``                GDS           0           0           7.9         886       0    100,371     29,025
+``table-channels``               GDS           0           0           9.9         1,989     0    98,725      29,002
+``route-padding-clean``          GDS           0           0           7.9         886       0    100,371     29,025
+``synth-lanes``                  synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  146,280     unrecorded
+``synth-file81``                 synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  133,467     unrecorded
+``synth-file81-ports2``          synthesis     unrecorded  unrecorded  unrecorded  n/a       n/a  128,814     unrecorded
+``eco-hold13``                   GDS           0           0           12.2        886       0    102,920     29,174
+``coefficient-order``            GDS           0           0           10.0        1,984     0    98,402      28,902
+``coefficient-order-clean``      GDS           0           0           10.0        1,984     0    98,402      28,902
+``views-trial``                  views         0           0           10.0        1,984     0    98,402      28,902
+``hub-80``                       global route  0           unrecorded  unrecorded  837       n/a  unrecorded  unrecorded
+``hub-strips``                   global route  0           unrecorded  unrecorded  456       n/a  unrecorded  unrecorded
+``hub-strips-pockets``           global route  0           unrecorded  unrecorded  665       n/a  unrecorded  unrecorded
+``hub-strips-corridor80``        global route  0           unrecorded  unrecorded  568       n/a  unrecorded  unrecorded
+``hub-strips-corridor50``        global route  0           unrecorded  unrecorded  445       n/a  unrecorded  unrecorded
+``corridor-hub-strips``          ECO           0           0           9.8         294       0    100,805     unrecorded
+``strips``                       ECO           0           0           9.9         914       2    100,773     unrecorded
+``coefficient-order-seed2``      global route  0           unrecorded  unrecorded  1,187     n/a  unrecorded  unrecorded
+``corridor-hub-strips-seed2``    global route  0           unrecorded  unrecorded  3,089     n/a  unrecorded  unrecorded
+``hub-strips-seed2``             global route  0           unrecorded  unrecorded  2,307     n/a  unrecorded  unrecorded
+``strips-seed2``                 global route  0           unrecorded  unrecorded  2,613     n/a  unrecorded  unrecorded
+``clock-macro-feed``             GDS           0           0           10.0        2,462     0    98,857      28,966
+===============================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
 included). The area is the placed cells' and macros' area from the placement

@@ -7,19 +7,20 @@ wdf_engine,bench_ingress_stall_cycles,0
 wdf_engine,bench_lanes,3
 wdf_engine,bench_latency_cycles,972
 wdf_engine,bench_sample_cycles,329.53
+wdf_engine,bench_throughput_frame_margin_cycles,543
 wdf_engine,bench_window_end_ns,119071
 wdf_engine,bench_window_start_ns,58201
-wdf_engine,cell_area_um2,15377.3
+wdf_engine,cell_area_um2,15440.6
 wdf_engine,core_area_um2,41044.9
 wdf_engine,die_area_um2,42851.6
 wdf_engine,excepted_endpoints,5536
 wdf_engine,exceptions,18
-wdf_engine,hold_slack_ns,0.007353
+wdf_engine,hold_slack_ns,0.007094
 wdf_engine,lane_cycles_per_sample,988.59
 wdf_engine,max_delays_ns,10.952
 wdf_engine,period_ns,0.952
-wdf_engine,power_mw,99.8881
-wdf_engine,setup_slack_ns,0.052021
+wdf_engine,power_mw,100.069
+wdf_engine,setup_slack_ns,0.065927
 wdf_engine,synth_cells,81489
 wdf_engine,timed_endpoints,103400
-wdf_engine,wire_length_um,1.02655e+06
+wdf_engine,wire_length_um,1.02379e+06
