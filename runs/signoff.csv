@@ -1,4 +1,6 @@
 name,figure,value
+wdf_engine,bench_apb_register_wait_max,5
+wdf_engine,bench_apb_reset_wait_max,7
 wdf_engine,bench_apb_wait_max,6
 wdf_engine,bench_cycles,63895
 wdf_engine,bench_frame_backlog,0
