@@ -439,8 +439,10 @@ all run in ``test=circuits``.
        table banks. Limits on the hub and corridor and strips for the output
        registers cut it to 294 tracks in one placement draw and raised it to
        3,089 in another, so none was kept (run record *Bank output registers
-       and global-route overflow*). Lane regions and scan links kept within
-       a clock-gate group are the next steps.
+       and global-route overflow*). The final layout, with the new clock
+       tree of row 34, ends at 2,462 tracks (run ``clock-macro-feed``), and
+       detailed routing again leaves no violation. Lane regions and scan
+       links kept within a clock-gate group are the next steps.
      - the router's report in every layout run, sign-off's routing check
    * - 36
      - No bench case loaded all 32 coefficient blocks, so no lane read a
@@ -455,16 +457,25 @@ all run in ``test=circuits``.
    * - 37
      - The bench timed no APB register access, so a slow bridge would pass.
      - minor
-     - See the bench's register access bound (document *Hasparren-WDF
-       engine interface*, section *APB*).
+     - Fixed in the bench. A register access takes exactly 5 ``apb_clk``
+       cycles, derived from the bridge's request and acknowledge
+       synchronizers (document *Hasparren-WDF engine interface*, section
+       *APB*), and every register access of every run is timed against it.
+       An acknowledge synchronizer one flop longer or shorter fails it.
      - ``test=frames``, ``test=resets``
    * - 38
      - The bench timed no memory or register access in the first cycles
        after a reset, the case in which a handshake that a reset leaves out
        of step would show.
      - minor
-     - See the bench's bound after a reset (document *Hasparren-WDF engine
-       interface*, section *Resets*).
+     - Fixed in the bench. An access that starts within 4 ``apb_clk``
+       cycles of a reset's release may take one cycle more after a core
+       reset and three more after an APB reset (document *Hasparren-WDF
+       engine interface*, section *APB*). ``test=resets`` makes an access
+       in each of the first five cycles after each reset alone and both
+       together. A longer reset synchronizer, an APB half that issues a
+       cycle late, and the APB request toggle set in its reset each fail
+       it.
      - ``test=resets``
    * - 39
      - The exact-zero cancellation reached the zero path, whose result is
