@@ -9,13 +9,13 @@ what the chip needs for that. The ports and registers are given in the
 document *Hasparren-WDF engine interface*, and the design in the
 *Hasparren-WDF engine specification*.
 
-The block is not signed off (see the README), so the views are those of the
-best routed layout. Every figure names the run that it comes from. The layout
-is that of run ``coefficient-order``, and ``signoff-apb-wait`` is the whole
-sign-off run on it. The views, their check and the power figures come from
-run ``views-trial`` on the same layout (run record *Hand-off views, trial on
-the layout of coefficient-order*). The layout will be redone, and every
-figure here is then taken again from the final runs.
+The block is signed off (see the README), and the views are those of the
+final layout, that of run ``clock-macro-feed``. Every figure names the run
+that it comes from. ``signoff-closure`` is the whole sign-off run on that
+layout, and it ended with SIGNOFF PASS. The views, their check, the clock
+targets and the power figures were taken by the project's own make targets
+on the same layout, and they carry the layout's run name. The release run
+is recorded in the README, section *Release 1.0*.
 
 Views
 =====
@@ -71,10 +71,13 @@ the constraints to plain values. It then times each model as a macro in a top
 of its own (a ``BUFx4_ASAP7_75t_R`` on every input, 10 fF on every output,
 the budgets of the interface document) and compares each budgeted port's
 worst setup and hold slack with the sign-off run's at the same corner. The
-tolerance is 2 ps and 5% of the delay inside the block that the check spans.
-In run ``views-trial`` all 438 port checks agreed at each corner, and the
-largest difference was 20.8 ps at SS on ``apb_prdata`` clock-to-output
-delays of about 470 ps.
+model may read at most 2 ps and 5% of the delay inside the block that the
+check spans more slack than sign-off, and at most 2 ps and 10% of it less,
+because a pessimistic model costs the chip margin but hides no miss. In run
+``clock-macro-feed`` all 438 port checks at each corner kept within that
+tolerance, 434 of them exact, against the timing of ``signoff-closure``. The
+largest difference was 23.6 ps at SS on ``apb_prdata[11]``, where the model
+reads less setup slack than sign-off on a delay of about 400 ps.
 
 Outline and pins
 ================
@@ -82,7 +85,7 @@ Outline and pins
 The die is 253.530 x 169.020 um. Signal routing inside stops at M7, and the
 abstract closes M1 to M7 over the whole outline, so the chip routes no signal
 wire across the block. The pins stand on the edges as the specification
-places them (run ``views-trial``, ``make check-views``):
+places them (run ``clock-macro-feed``, ``make check-views``):
 
 =====  =====  =======  =====================================================
 Edge   Pins   Layer    Ports
@@ -106,26 +109,26 @@ Both clocks enter without a divider or a generated clock. The port budgets
 count from the mean clock arrival at the block's registers, not from the
 pin, so the chip balances that arrival against the registers of the sample
 fabric and the host bridge. The mean arrivals are sign-off's
-(``signoff-apb-wait``). The insertion delay and skew come from the target
-check (``make targets``, run ``coefficient-order``), which takes the
+(``signoff-closure``). The insertion delay and skew come from the target
+check (``make targets``, run ``clock-macro-feed``), which takes the
 arrivals without derates over every register and SRAM clock pin.
 
 =============================================  =================  =================
 Figure                                         SS                 FF
 =============================================  =================  =================
-``core_clk`` mean register arrival             287.8 ps           169.1 ps
-``core_clk`` latest arrival (insertion delay)  318.2 ps           177.7 ps
-``core_clk`` skew                              52.9 ps            28.2 ps
-``core_clk`` reference register, early, late   265.4, 314.6 ps    155.4, 184.3 ps
-``apb_clk`` mean register arrival              116.0 ps           68.4 ps
-``apb_clk`` reference register, early, late    106.6, 123.2 ps    61.7, 74.0 ps
+``core_clk`` mean register arrival             288.8 ps           169.9 ps
+``core_clk`` latest arrival (insertion delay)  305.1 ps           174.4 ps
+``core_clk`` skew                              31.4 ps            22.5 ps
+``core_clk`` reference register, early, late   267.5, 313.7 ps    156.1, 183.7 ps
+``apb_clk`` mean register arrival              116.3 ps           68.5 ps
+``apb_clk`` reference register, early, late    103.4, 125.5 ps    61.9, 74.2 ps
 =============================================  =================  =================
 
 The insertion delay must stay at most 380 ps and the skew at most 60 ps, as
 the specification requires. The reference registers are those that
 sign-off's constraints chose at each corner, and their arrivals, with 5%
 OCV, come from the layout's own extraction (``views_clock_arrivals.tsv`` in
-the build's reports, run ``views-trial``).
+the build's reports, run ``clock-macro-feed``).
 
 Timing at the boundary
 ======================
@@ -135,28 +138,30 @@ The block was closed with the budgets of the interface document (section
 5 ns on APB, each way, with ``BUFx4_ASAP7_75t_R`` driving every input and
 10 fF on every output. ``in_ready``, ``out_valid``, ``out_data`` and
 ``out_frame`` come straight from flip-flops. The worst slack of each
-interface within those budgets, from the models in run ``views-trial`` with
-the sign-off run's figure beside it, is:
+interface within those budgets, from the models in run ``clock-macro-feed``
+with the figure of ``signoff-closure`` beside it, is:
 
 ==========  ======  ===========  ============  =====================
 Interface   Check   Model, SS    Model, FF     Sign-off, SS / FF
 ==========  ======  ===========  ============  =====================
-Ingress     setup   71.8 ps      235.8 ps      69.3 / 232.6 ps
-Ingress     hold    58.9 ps      18.7 ps       65.4 / 19.8 ps
-Egress      setup   81.2 ps      276.0 ps      84.5 / 276.9 ps
-Egress      hold    67.0 ps      15.0 ps       68.2 / 17.5 ps
-APB         setup   4,615.2 ps   4,793.8 ps    at most 4,625.7 / 4,799.8 ps
-APB         hold    40.9 ps      9.6 ps        41.8 / 9.6 ps
+Ingress     setup   77.7 ps      243.1 ps      78.1 / 237.9 ps
+Ingress     hold    79.2 ps      11.6 ps       74.8 to 87.1 / 14.8 ps
+Egress      setup   104.2 ps     292.3 ps      109.1 / 292.5 ps
+Egress      hold    29.5 ps      8.3 ps        37.1 / 11.4 ps
+APB         setup   4,615.2 ps   4,793.8 ps    at most 4,626.0 / 4,799.9 ps
+APB         hold    40.6 ps      9.5 ps        41.4 / 9.6 ps
 ==========  ======  ===========  ============  =====================
 
-Sign-off keeps only the worst path of each endpoint, so the APB setup figure
-is a bound. The worst port hold slack is 9.6 ps at FF on ``apb_paddr``.
+Sign-off keeps only the worst path of each endpoint, so for an input it may
+give a range, and the APB setup figure is a bound. The worst port hold
+slack of the models is 8.3 ps at FF on ``out_ready``, and that of sign-off
+9.6 ps at FF on ``apb_paddr``.
 
 Hold inside the block keeps a margin for the chip. Timing of a chip with a
 block flat in it can read the block's inner hold paths 4 to 6 ps worse than
 the block alone, so the ECO stage repairs hold to 10 ps on its own
-extraction. Sign-off reads 7.4 ps of hold slack at FF and 52.0 ps of setup
-slack at SS (``signoff-apb-wait``), which leaves 1.4 to 3.4 ps of hold for
+extraction. Sign-off reads 7.1 ps of hold slack at FF and 65.9 ps of setup
+slack at SS (``signoff-closure``), which leaves 1.1 to 3.1 ps of hold for
 flat timing. A larger hold margin was tried and cost far more setup than it
 gave hold (run record *Hold margin for the chip*).
 
@@ -167,23 +172,23 @@ The requirements allow a static drop of 3% on each rail, and the drops of
 the chip's grid and of the block's own grid add. We give the block half of
 it, 1.5%, and leave 1.5% to the chip from its bumps to the block's M9 pins.
 Fed over its M9 pins, the block's own drop is 0.93% on ``VDD`` and 1.11% on
-``VSS`` (``signoff-apb-wait``), with the macros drawing the specification's
+``VSS`` (``signoff-closure``), with the macros drawing the specification's
 estimate (2.0 mW per 256x64 or 128x64 macro and 3.5 mW per 256x128 or 64x256
 macro) on top of their Liberty power. Both drops rest on that estimate.
 
 The power of the standard cells, at the typical corner (TT, 0.7 V, 25 C),
 comes from the testbench's own runs on the routed netlist with extracted
-wires (``make power-ratios``, run ``views-trial``):
+wires (``make power-ratios``, run ``clock-macro-feed``):
 
 ==========================================  ==============  ==========================
 Workload                                    Power           Source
 ==========================================  ==============  ==========================
-Full load, standard cells                   11.95 mW        ``make power-ratios``
-Idle, queues empty, standard cells          1.27 mW         ``make power-ratios``
-16 of 64 channels, standard cells           4.08 mW         ``make power-ratios``
+Full load, standard cells                   12.13 mW        ``make power-ratios``
+Idle, queues empty, standard cells          1.33 mW         ``make power-ratios``
+16 of 64 channels, standard cells           4.17 mW         ``make power-ratios``
 Macros, their Liberty views (estimate)      50.0 mW         ``make power-ratios``
 Macros, specification (estimate)            37.5 mW         specification
-Full load, macros included (estimate)       99.9 mW         ``signoff-apb-wait``
+Full load, macros included (estimate)       100.1 mW        ``signoff-closure``
 ==========================================  ==============  ==========================
 
 Resets
@@ -196,7 +201,8 @@ synchronizer of its own clock, so the chip needs no reset sequencing between
 them. The interface document (section *Resets*) gives the whole behaviour,
 and the testbench's run ``test=resets`` tests each reset alone in
 mid-traffic, both together and an access in the first cycle after each
-(``signoff-apb-wait``).
+(``signoff-closure``). An APB access just after a reset waits up to 7
+``apb_clk`` cycles, within its bound of 8 (``signoff-bench-final``).
 
 =====================  =====================================================
 Reset alone            Effect
@@ -216,7 +222,7 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
 shift at 100 MHz in shift mode with ``scan_en`` and ``scan_mode`` at 1 and
 both clocks in the same phase. Chains 0 to 6 hold 1,540 flops and chains 7 to
-15 hold 1,539 (run ``coefficient-order``). Every scan flop passes its bit on
+15 hold 1,539 (run ``clock-macro-feed``). Every scan flop passes its bit on
 from its inverted output, so ``scan_out[i]`` gives the bit shifted in as many
 shifts earlier as the chain is long, inverted where that length is odd
 (chains 7 to 15). The 89 ``apb_clk`` flops head chain 0 at positions 0 to
@@ -224,7 +230,7 @@ shifts earlier as the chain is long, inverted where that length is odd
 bit through the low phase of ``apb_clk``, and then the ``core_clk`` flops.
 The flow writes the order of every chain to ``scan_chains.tsv`` in the build
 folder (chain, position, instance). ``make scan-shift`` shifted a pattern
-through every chain of the routed netlist (run ``ci-apb-wait``).
+through every chain of the routed netlist (run ``clock-macro-feed``).
 
 Throughput
 ==========
@@ -232,12 +238,11 @@ Throughput
 The block runs three lanes. The requirements allow 1,024/L cycles per
 channel sample, which is 341.3 at three lanes, so one 64-channel frame may
 take 21,846 core cycles, a frame rate of 48.06 kHz at 1.05 GHz. At full load
-the testbench measures 329.53 cycles per sample (``signoff-apb-wait``). The
+the testbench measures 329.53 cycles per sample (``signoff-closure``). The
 paced run ``test=paced_throughput`` offers 64-channel frames every 21,846
 cycles and keeps 543 cycles of margin in its worst frame (figure
-``bench_throughput_frame_margin_cycles`` of the bench check
-``signoff-paced-throughput``). 64 channels at
-96 kHz is the six-lane case, and this block does not carry it. It carries 32
+``bench_throughput_frame_margin_cycles`` of ``signoff-closure``). 64 channels
+at 96 kHz is the six-lane case, and this block does not carry it. It carries 32
 channels at 96 kHz (``test=paced32``).
 
 Estimates

@@ -134,3 +134,7 @@ Records
   configuration, each survivor applied by hand, and the bench's new bounds on
   APB register accesses (5 ``apb_clk`` cycles) and on accesses just after a
   reset.
+- ``signoff_closure.rst``: the whole sign-off run on the final layout,
+  SIGNOFF PASS (``signoff-closure``), the bench's figures recorded again
+  (``signoff-bench-final``), the mutant check on the final bench, and the
+  release run.
