@@ -51,6 +51,7 @@ Run                              Stage         WNS (ps)    TNS (ns)    Hold (ps)
 ``hub-strips-seed2``             global route  0           unrecorded  unrecorded  2,307     n/a  unrecorded  unrecorded
 ``strips-seed2``                 global route  0           unrecorded  unrecorded  2,613     n/a  unrecorded  unrecorded
 ``clock-macro-feed``             GDS           0           0           10.0        2,462     0    98,857      28,966
+``release-1.0``                  GDS           0           0           10.0        2,462     0    98,857      28,966
 ===============================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers

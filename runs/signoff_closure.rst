@@ -68,3 +68,38 @@ passed lock, design, bench, coverage and mutants on the project's own
 configuration: coverage 100%, and the default draw caught 30 of 30 and 18 of
 20, with the same two survivors (100 and 107). The bench's runs took 50 s
 together there, on a machine that was also running the release build.
+
+Release 1.0
+-----------
+
+The release run ``release-1.0`` is ``make signoff SIGNOFF_RUN_ARGS=--release
+THREADS=8`` in a fresh clone of commit ``daed223``, with an empty build
+folder. Its sign-off step is the whole sign-off run with the release bars,
+under which nothing may be open, and it compared its figures with
+``runs/signoff.csv``. Every step passed in 75 minutes::
+
+    signoff: gds              passed    541 s
+    signoff: views            passed     33 s
+    signoff: signoff-run      passed   3160 s
+    signoff: check-views      passed     13 s
+    signoff: targets          passed    189 s
+    signoff: power-ratios     passed    528 s
+    signoff: equivalence      passed     38 s
+    signoff: scan-shift       passed      5 s
+    signoff: fourstate        passed      1 s
+
+The sign-off run ended::
+
+    PASS  mutants      2 of 2 items passed, 2933 s
+    PASS  faults       5 of 5 items passed, 210 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS wdf_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The final DEF of the clone equals that of ``clock-macro-feed`` byte for byte
+(the GDS differs only in the date of its header), and ``make targets`` and
+``make power-ratios`` there gave the same figures: skew 31.4 / 22.5 ps,
+insertion 305.1 / 174.4 ps, idle 10.9% and 16 of 64 channels 34.4% of full
+load. The bench check again noted 44 s for the eleven runs. Not run in the
+release: the faults targets of the project's own checks (``make
+check-faults``), which were run on the final layout one by one as their
+records say.
