@@ -3,7 +3,12 @@
 EQUIVALENCE_BUDGET_S ?= 1500
 export EQUIVALENCE_BUDGET_S
 
-.PHONY: equivalence equivalence-faults fourstate fourstate-faults scan-shift scan-shift-faults
+# the design description that the checks read their sources from, and the folder of the bench
+DESIGN_JSON ?= design.json
+BENCH_SOURCES ?= .
+export DESIGN_JSON BENCH_SOURCES
+
+.PHONY: equivalence equivalence-faults equivalence-swap-faults fourstate fourstate-faults scan-shift scan-shift-faults
 
 # The netlist must come from the sources as they are now, since the reference is read afresh.
 define sources_unchanged
@@ -11,11 +16,12 @@ define sources_unchanged
 endef
 
 # eqcheck: the last netlist of the flow against the RTL, scan_en held at 0 and scan_out left out
-EQUIVALENCE_NETLIST ?= $(BUILD)/5_3_eco_functional.v
+EQUIVALENCE_NETLIST ?= $(BUILD)/$(ROUTED_STAGE)_functional.v
+EQUIVALENCE_WORK ?= $(BUILD)/equivalence
 
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(sources_unchanged)
-	tools/equivalence.sh $< $(BUILD)/synth/stages $(BUILD)/equivalence scan
+	tools/equivalence.sh $< $(BUILD)/synth/stages $(EQUIVALENCE_WORK) scan
 
 # a copy with in_ready inverted at its port, which eqcheck must find unequal there
 equivalence-faults: $(BUILD)/3_3_placed.odb
@@ -27,6 +33,19 @@ equivalence-faults: $(BUILD)/3_3_placed.odb
 	grep -q 'difference for PO: in_ready' $(BUILD)/equivalence_fault/eqcheck.out
 	@echo "equivalence: the copy with in_ready inverted fails there, as it should"
 
+# a copy with the data inputs of two registers (SWAP_REGISTERS) trading nets, as if an ECO had
+# copied each cone onto the other, which eqcheck must find unequal at those registers
+SWAP_REGISTERS ?=
+
+equivalence-swap-faults: $(EQUIVALENCE_NETLIST)
+	$(sources_unchanged)
+	@mkdir -p $(BUILD)/faults
+	python3 tests/eco/swap_cones.py $< $(BUILD)/faults/cones_swapped.v $(SWAP_REGISTERS)
+	! tools/equivalence.sh $(BUILD)/faults/cones_swapped.v $(BUILD)/synth/stages $(BUILD)/equivalence_swap_fault scan
+	grep -qx 1 $(BUILD)/equivalence_swap_fault/eqcheck_status
+	for register in $(SWAP_REGISTERS); do grep -qF "$${register%%\$$*}" $(BUILD)/equivalence_swap_fault/eqcheck.out || exit 1; done
+	@echo "equivalence: the copy with two registers' cones swapped fails there, as it should"
+
 # poppy: four-state run of the RTL through both resets
 fourstate:
 	tools/fourstate.sh $(BUILD)/fourstate
@@ -35,7 +54,7 @@ fourstate-faults:
 	tools/fourstate.sh $(BUILD)/fourstate_fault tests/fourstate/pslverr_without_reset.patch apb_pslverr
 
 # poppy: every chain of the routed netlist shifted through
-scan-shift: $(BUILD)/5_3_eco.v
+scan-shift: $(BUILD)/$(ROUTED_STAGE).v
 	tools/scan_shift.sh $< $(BUILD)/scan_chains.tsv $(BUILD)/scan_shift
 
 # a copy with two links of chain 3 swapped

@@ -21,9 +21,9 @@ for input in "$netlist" "$stages"; do
   fi
 done
 
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-mapfile -t rtl_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
-clocks=$(python3 -c 'import json; print(", ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "${DESIGN_JSON:-design.json}")
+mapfile -t rtl_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "${DESIGN_JSON:-design.json}")
+clocks=$(python3 -c 'import json, sys; print(", ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "${DESIGN_JSON:-design.json}")
 mapfile -t liberty < <(echo 'source flow/config.tcl; puts [join [dict get $liberty slow] \n]' | tclsh)
 
 # Reference. With scan, scan_en is held at 0 and scan_out is compared in neither design, so

@@ -13,7 +13,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # sources, patched in a copy when asked
-mapfile -t design < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+mapfile -t design < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "${DESIGN_JSON:-design.json}")
 if [[ -n "$patch_file" ]]; then
   mkdir -p "$work/copy"
   cp --parents "${design[@]}" "$work/copy"

@@ -21,7 +21,8 @@ mkdir -p "$work"
 if [[ ! -f "$work/cells.v" ]]; then
   python3 tests/scan/cell_models.py "$kit" "$work/cells.v" > /dev/null
 fi
-printf '%s\n' "$work/cells.v" tb/models/*.sv "$netlist" tb/wdf_engine_tb.sv \
+sources=${BENCH_SOURCES:-.}
+printf '%s\n' "$work/cells.v" "$sources"/tb/models/*.sv "$netlist" "$sources/tb/wdf_engine_tb.sv" \
   tests/power/wdf_engine_power.sv > "$work/files.f"
 
 # activity of the engine's nets from the window's start; the harness ends the run at its close
@@ -39,7 +40,7 @@ fi
 # which would carry over to the testbench and round the core clock's half period.
 set +e
 poppy sim -f "$work/files.f" --top wdf_engine_power -nospecify --timescale-override 1ns/1ps --seed 1 \
-  --threads "$threads" "${window[@]}" +test="$test" +period_ns=0.952 \
+  --threads "$threads" "${window[@]}" +test="$test" +vectors="$sources/tests/cases/vectors" +period_ns=0.952 \
   > "$work/$name.log" 2>&1
 status=$?
 set -e
