@@ -7,6 +7,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/wdf_engine.toml
 SIGNOFF_ONLY ?= lock,design,bench
@@ -51,14 +52,25 @@ check:
 	if grep -q FAILED $(BUILD)/reports/check.txt; then echo "check: failed"; exit 1; fi
 
 # the routed layout and the netlists of the ECO stage, for the checks that read them
-layout: gds $(BUILD)/5_3_eco.v $(BUILD)/5_3_eco_functional.v
+layout: gds $(BUILD)/$(ROUTED_STAGE).v $(BUILD)/$(ROUTED_STAGE)_functional.v
 
 # The whole sign-off of a build from a clean checkout: the flow to GDS and the hand-off views,
 # the sign-off command with every check, and the project's own scripts for the targets that
 # the command does not measure. Every step runs; only SIGNOFF PASS passes the command's step.
+# make signoff runs them on release 1.0 and then on the ECO of release 1.1.
 SIGNOFF_STEPS := gds views signoff-run check-views targets power-ratios equivalence scan-shift fourstate
 
+.PHONY: signoff-steps
+
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory release-def || failed="$$failed release-def"; \
+	$(MAKE) --no-print-directory signoff-steps || failed="$$failed release-1.0"; \
+	$(MAKE) --no-print-directory eco-sources && $(ECO_MAKE) signoff-steps || failed="$$failed release-1.1"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: release 1.0 and release 1.1 passed every step"
+
+signoff-steps:
 	@mkdir -p $(BUILD)/reports
 	@: > $(BUILD)/reports/signoff.txt
 	@failed=""; \
@@ -68,7 +80,27 @@ signoff:
 		printf 'signoff: %-16s %-7s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(BUILD)/reports/signoff.txt; \
 	done; \
 	cat $(BUILD)/reports/signoff.txt; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff: $(BUILD) failed:$$failed"; exit 1; fi
+
+# The release's final DEF against the checksum of its run record, and the same check shown
+# failing on a DEF written by a changed flow script (one filler cell a site to the east)
+RELEASE_DEF_RECORD := runs/release_1_0_def.txt
+
+.PHONY: release-def release-def-faults
+
+release-def: $(FINAL).def
+	tests/release/def_checksum.sh $(FINAL).def $(RELEASE_DEF_RECORD)
+
+release-def-faults: $(BUILD)/$(ROUTED_STAGE).odb
+	rm -rf $(BUILD)/faults/release_def
+	mkdir -p $(BUILD)/faults/release_def/flow
+	cp flow/*.tcl $(BUILD)/faults/release_def/flow/
+	ln -s $(abspath $(BUILD)/$(ROUTED_STAGE).odb) $(BUILD)/faults/release_def/$(ROUTED_STAGE).odb
+	sed -i '/^write_def/i set filler [lindex [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { $$inst getName }] FILLER*] 0]\nset inst [[ord::get_db_block] findInst $$filler]\n$$inst setLocation [expr {[lindex [$$inst getLocation] 0] + 54}] [lindex [$$inst getLocation] 1]' \
+		$(BUILD)/faults/release_def/flow/final.tcl
+	BUILD_DIR=$(BUILD)/faults/release_def $(LAYOUT) $(BUILD)/faults/release_def/flow/final.tcl > $(LOGS)/release_def_fault.log 2>&1 || { tail -20 $(LOGS)/release_def_fault.log; exit 1; }
+	! tests/release/def_checksum.sh $(BUILD)/faults/release_def/final/$(DESIGN).def $(RELEASE_DEF_RECORD)
+	@echo "release-def: the DEF of the changed flow script fails, as it should"
 
 # Six cores keep a whole run within the machine's memory. SIGNOFF_RUN_ARGS=--release holds the
 # run of make signoff to the release bars.
@@ -153,12 +185,12 @@ check-views-faults: $(VIEW_FILES) $(VIEW_ARRIVALS) $(FINAL).def
 # operand isolation seen in the same runs
 .PHONY: power-ratios power-ratios-faults isolation-faults
 
-power-ratios: $(FINAL).v $(FINAL).def $(BUILD)/5_3_eco.spef
-	tests/power/power_ratios.sh $(FINAL) $(BUILD)/5_3_eco.spef $(BUILD)/power $(BUILD)/reports/power_ratios.txt
+power-ratios: $(FINAL).v $(FINAL).def $(BUILD)/$(ROUTED_STAGE).spef
+	tests/power/power_ratios.sh $(FINAL) $(BUILD)/$(ROUTED_STAGE).spef $(BUILD)/power $(BUILD)/reports/power_ratios.txt
 
 # the full-load run given as the idle run must give an idle ratio of 100% and fail
 power-ratios-faults: $(FINAL).v $(FINAL).def
-	! POWER_IDLE_RUN=workload tests/power/power_ratios.sh $(FINAL) $(BUILD)/5_3_eco.spef \
+	! POWER_IDLE_RUN=workload tests/power/power_ratios.sh $(FINAL) $(BUILD)/$(ROUTED_STAGE).spef \
 		$(BUILD)/faults/power $(BUILD)/faults/power_ratios.txt
 	grep -Eq '^ratio idle/full +100\.0 % .* misses$$' $(BUILD)/faults/power_ratios.txt
 	grep -q '^ISOLATION FAIL' $(BUILD)/faults/power_ratios.txt

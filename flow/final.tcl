@@ -1,6 +1,6 @@
 # Final views of the routed layout: database, DEF and netlist, and the list that streaming reads
 source [file join [file dirname [info script]] session.tcl]
-load_checkpoint 5_3_eco no
+load_checkpoint $::env(ROUTED_STAGE) no
 
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -10,6 +10,10 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# the routed checkpoint that the final views come from
+ROUTED_STAGE ?= 5_3_eco
+export ROUTED_STAGE
 FLOW_COMMON := flow/config.tcl flow/session.tcl $(LAYOUT_OPTIONS)
 export BUILD_DIR := $(BUILD)
 export THREADS
@@ -144,7 +148,7 @@ eco: $(BUILD)/5_3_eco.odb
 # final views and a picture of the routed layout
 FINAL := $(BUILD)/final/$(DESIGN)
 
-$(STAMPS)/final: $(BUILD)/5_3_eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
+$(STAMPS)/final: $(BUILD)/$(ROUTED_STAGE).odb $(FLOW_COMMON) flow/final.tcl FORCE
 	$(stamp)
 
 $(FINAL).def $(FINAL).v $(BUILD)/final/layout_files.txt &: $(STAMPS)/final
