@@ -1,0 +1,97 @@
+# Release 1.1: a functional ECO on the routed layout of release 1.0, included by the Makefile.
+# The release's RTL, bench, model and vectors are patched in a copy, the copy is synthesized, and
+# the ECO stage copies the changed cones into the release's routed database.
+
+RELEASE_BUILD := build/$(DESIGN)
+ECO_BUILD := build/$(DESIGN)_eco1
+ECO_SOURCES := $(ECO_BUILD)/sources
+ECO_STAGE := 6_1_functional_eco
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_COPIED := $(shell find rtl tb model tests/cases tests/model -type f -not -path '*/__pycache__/*' | sort)
+
+# every make of the ECO's build runs with these
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_STAGE) \
+	RTL_FILES="$(ECO_RTL_FILES)" DESIGN_JSON=$(ECO_SOURCES)/design.json BENCH_SOURCES=$(ECO_SOURCES) \
+	SIGNOFF_CONFIG=signoff/wdf_engine_eco1.toml TARGETS_FLOORPLAN_DEF=$(RELEASE_BUILD)/2_1_floorplan.def
+
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-signoff eco-check
+
+# The patched copy: sources, bench, model and vectors of release 1.0 with the patches applied,
+# a design description whose paths lead into the copy, and a bench that reads the copy's vectors
+$(ECO_BUILD)/stamps/sources: $(ECO_PATCHES) $(ECO_COPIED) design.json eco/eco.mk FORCE
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_SOURCES)/design.json $(ECO_RTL_FILES) &: $(ECO_BUILD)/stamps/sources
+	rm -rf $(ECO_SOURCES).new
+	mkdir -p $(ECO_SOURCES).new
+	cp --parents $(ECO_COPIED) $(ECO_SOURCES).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCES).new < $$patch || exit 1; done
+	python3 eco/design_json.py design.json $(ECO_SOURCES) > $(ECO_SOURCES).new/design.json
+	sed -i 's#"tests/cases/vectors"#"$(ECO_SOURCES)/tests/cases/vectors"#' $(ECO_SOURCES).new/tb/wdf_engine_tb.sv
+	grep -q '"$(ECO_SOURCES)/tests/cases/vectors"' $(ECO_SOURCES).new/tb/wdf_engine_tb.sv
+	rm -rf $(ECO_SOURCES)
+	mv $(ECO_SOURCES).new $(ECO_SOURCES)
+
+eco-sources: $(ECO_SOURCES)/design.json
+
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+
+# The release's routed layout first, then the ECO's build from it
+eco-layout: final eco-sources
+	$(ECO_MAKE) $(ECO_BUILD)/$(ECO_STAGE).odb
+
+eco-gds: gds eco-sources
+	$(ECO_MAKE) gds $(ECO_BUILD)/$(ECO_STAGE).v $(ECO_BUILD)/$(ECO_STAGE)_functional.v
+
+# The ECO stage, in the ECO's build only. Its start is the release's routed database.
+ifeq ($(ROUTED_STAGE),$(ECO_STAGE))
+ECO_START := $(RELEASE_BUILD)/final/$(DESIGN).odb $(RELEASE_BUILD)/final/$(DESIGN).v \
+	$(RELEASE_BUILD)/5_3_eco.spef $(RELEASE_BUILD)/scan_chains.tsv
+
+$(STAMPS)/$(ECO_STAGE): $(ECO_START) $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/eco_cones.py flow/functional_eco.tcl FORCE
+	$(stamp)
+
+$(BUILD)/$(ECO_STAGE).odb $(BUILD)/$(ECO_STAGE).spef $(BUILD)/scan_chains.tsv $(BUILD)/frozen_except.toml &: $(STAMPS)/$(ECO_STAGE)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	echo 'source flow/config.tcl; puts [join [dict get $$liberty slow] \n]' | tclsh > $(BUILD)/liberty_slow.txt
+	python3 flow/eco_cones.py $(RELEASE_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) $(BUILD)/liberty_slow.txt \
+		$(BUILD)/eco_cones.tcl $(BUILD)/reports/eco_cones.txt
+	ECO_PREFIX=eco1_ ECO_START_DIR=$(RELEASE_BUILD) ECO_CONES=$(BUILD)/eco_cones.tcl \
+		$(LAYOUT) flow/functional_eco.tcl > $(LOGS)/functional_eco.log 2>&1 || { tail -20 $(LOGS)/functional_eco.log; exit 1; }
+endif
+
+# The ECO's checks, as for the release: the sources, bench, coverage and mutants on the patched
+# copy, the routed checks on the ECO's layout, and the equivalence of its netlist with the
+# patched RTL
+.PHONY: eco-signoff-sources eco-mutants eco-routed eco-equivalence eco-equivalence-faults eco-views eco-check-views
+
+eco-signoff-sources: eco-sources
+	$(ECO_MAKE) signoff-sources
+
+eco-mutants: eco-sources
+	$(ECO_MAKE) mutants
+
+eco-routed: eco-gds
+	$(ECO_MAKE) routed
+
+eco-equivalence: eco-gds
+	$(ECO_MAKE) equivalence
+
+eco-views: eco-gds
+	$(ECO_MAKE) views
+
+eco-check-views: eco-gds
+	$(ECO_MAKE) check-views
+
+eco-signoff: eco-gds
+	$(ECO_MAKE) signoff-steps
+
+# A copy of the ECO's netlist with the cones of access read data bits 0 and 2 swapped between
+# their registers, which the equivalence check must find unequal there
+eco-equivalence-faults: eco-gds
+	$(ECO_MAKE) equivalence-swap-faults \
+		SWAP_REGISTERS='u_memory_access.access_read_data[0]$$$$_DFF_P_ u_memory_access.access_read_data[2]$$$$_DFF_P_'
