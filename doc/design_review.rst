@@ -12,7 +12,10 @@ layout, and rows 28 to 31 in the review of the clock gates that answer it.
 Row 32 records the review of the changes that close rows 23 and 25. Row 33
 was found by the float64 reference and fixed in the program after the RTL
 freeze. Rows 34 to 39 come from the closure of the block for hand-off: the
-clock tree's margin, the global routes and four gaps in the bench. A row marked open has no fix in the design yet, and a
+clock tree's margin, the global routes and four gaps in the bench. Rows 40
+to 45 come from the review of the release 1.1 change (the egress guard,
+``ERROR.NONFINITE`` and ``REVISION``), which worked concrete cases through
+the change's plan. A row marked open has no fix in the design yet, and a
 row of severity none records what was checked in a change without a fault.
 The fixes are described in the document *Hasparren-WDF engine
 specification*.
@@ -487,3 +490,96 @@ all run in ``test=circuits``.
        under the specified behaviour and stays a listed weakness (run record
        *All coefficient blocks, and the count of an exact zero*).
      - ``test=circuits``
+   * - 40
+     - No planned case gives a beat with one probe finite and the other not.
+       The root product reads every port's wave into every B[r], and the
+       multiply-add returns ``0x7FC00000`` for 0 x NaN and 0 x inf, so a NaN or
+       infinite excitation, or a NaN state, makes both probes of the beat
+       non-finite. A guard that zeroes the whole beat when either probe is
+       non-finite passes every planned case, and the rule that each probe is
+       judged alone is never tested.
+     - serious
+     - Fixed in the bench. The scenario ``nonfinite`` gives beats in which one
+       probe is replaced while the other passes (``0x7F7FFFFF``, ``0xFF7FFFFF``
+       or ``0x7F400000``), in both probe positions and on every lane, with the
+       expected words from the reference model. The vector generator stops
+       unless each probe position was replaced alone at least once. A copy of
+       the RTL that zeroes the whole beat fails ``test=edges``.
+     - ``test=edges``
+   * - 41
+     - The planned largest-binade case, a linear channel driven near 2^127,
+       gives a word of exponent ``0xFE`` but not ``0x7F7FFFFF`` or
+       ``0xFF7FFFFF``. A guard that replaces every word whose bits 30:0 are at
+       least ``0x7F7FFFFF`` therefore passes it, and loses the two largest
+       finite values at the port.
+     - minor
+     - Fixed in the bench. The scenario ``nonfinite`` passes ``0x7F7FFFFF``,
+       ``0xFF7FFFFF`` and another word of exponent ``0xFE`` beside a replaced
+       probe, and runs a frame of finite words only (the largest finite values
+       of both signs, -1.5 x 2^127 and -0.0 from a series source), after which
+       ``ERROR`` must read 0. A copy of the RTL whose guard replaces every word
+       from ``0x7F7FFFFF`` up fails ``test=edges``.
+     - ``test=edges``
+   * - 42
+     - A guard that decodes only ``0x7F800000``, ``0xFF800000`` and
+       ``0x7FC00000`` passes the bench. The probe registers load only
+       multiply-add results, which return ``0x7FC00000`` for any NaN and flush
+       subnormals, so a signalling NaN, a negative NaN or a subnormal at
+       ingress tests the multiply-add and never reaches the guard.
+     - minor
+     - Not fixed, and kept as a listed weakness. Those words cannot reach the
+       guard, so there is no functional risk at the port. The bench exercises
+       only +inf, -inf and ``0x7FC00000`` at the guard, and no test at the
+       level of the egress unit was written, so the rule on bits 30:23 for the
+       other NaN codes is checked by review only (row 45).
+     - ``test=edges``, for the three words that can reach the guard
+   * - 43
+     - The ``NONFINITE`` flop joins one of chains 7 to 15, which grows from
+       1,539 to 1,540 flops. Every scan flop passes its bit on from its
+       inverted output, so that chain's ``scan_out`` is no longer inverted. The
+       change's plan rewrote only the chain table, which the scan-shift
+       simulation follows, so that run passes while the integration notes still
+       give chains 7 to 15 as 1,539 long and inverted. A chip-level chain test
+       built from the notes fails on every bit of that chain.
+     - serious
+     - Fixed. The ECO stage rewrites the chain description, and the integration
+       notes give the new chain lengths (seven chains of 1,540 and nine of
+       1,539) and the inverted chains.
+     - ``make scan-shift`` on the release 1.1 netlist
+   * - 44
+     - Software reads ``ID`` without error, another agent then holds
+       ``core_rst_n`` low for 100 ns, and the ``REVISION`` read starts two
+       ``apb_clk`` cycles after the release. An access that starts less than
+       four cycles after a core reset ends may end with ``apb_pslverr``, so
+       release 1.1 answers as release 1.0 does, and the plain rule (a good
+       ``ID`` read, then a ``REVISION`` read that fails) takes it for release
+       1.0.
+     - minor
+     - Fixed in the documented software rule (document *Hasparren-WDF engine
+       interface*, section *Release identification*). Software writes a marker
+       to the entry of a free channel, which a core reset clears, then reads
+       ``ID``, ``REVISION`` and the marker. It concludes release 1.0 only when
+       ``REVISION`` ends with ``apb_pslverr`` and the marker is intact, and
+       otherwise repeats.
+     - ``test=edges`` (``REVISION`` during a core reset and from its release),
+       ``test=resets`` (the channel table reads 0 after a core reset)
+   * - 45
+     - The egress guard, ``ERROR.NONFINITE`` and ``REVISION``, worked through
+       without a fault. ``REVISION`` at ``0x0018`` is register index 6 of a
+       window without aliases, no memory window decodes it, ``0x001C`` stays
+       unmapped, and a write is ignored without error. Two lanes cannot write
+       the egress collector in one cycle, because the program has one egress
+       step, the lanes are skewed by one cycle and T = 968 is larger than L. A
+       core reset on the edge that would write a beat from the collector has
+       priority over the write pointer, ``NONCONV`` and ``NONFINITE``, so the
+       beat is dropped and sets no flag, as in release 1.0. The guard adds
+       about two gate levels before the egress queue's write data, which had
+       +195 ps of setup slack at SS in the release's sign-off report before the
+       change. The guard's decode replaces +inf, -inf, ``0x7FC00000`` and
+       ``0x7F800001`` and passes the largest finite values, -0.0 and
+       subnormals, in each probe alone and in both.
+     - none
+     - No fault found.
+     - ``test=edges`` and ``test=frames`` (``REVISION`` and ``0x001C``),
+       ``test=resets`` (core resets in mid-traffic), every bench run (each beat
+       against the model), sign-off's timing check on the release 1.1 layout

@@ -6,6 +6,9 @@ The ``wdf_engine`` block takes channel samples on its ingress port, returns
 two probe voltages per sample on its egress port, and is configured and loaded
 through APB. This document gives what is seen at the ports and registers. The
 arithmetic is given in the document *Hasparren-WDF engine specification*.
+It describes release 1.1, a change on the layout of release 1.0 that adds the
+egress guard, ``ERROR.NONFINITE`` and ``REVISION``, and it notes at each of
+these points what release 1.0 does.
 
 The top module has one parameter, ``LANES`` (L), one of 3, 4, 5, 6 and 8,
 and 3 by default. With T = 968, seven lanes would take 151.25 cycles per sample,
@@ -144,6 +147,27 @@ it is taken. Lane j writes its beat into the 128-entry egress queue at step
 sample's non-convergence flag is ORed into the channel's ``NONCONV`` bit with
 its beat.
 
+A probe word whose exponent field (bits 30:23) is all ones, which is an
+infinity of either sign or any NaN, is replaced by +0.0 (``0x00000000``) as the
+beat is written into the queue. Each probe is judged alone, so the other probe
+of the beat passes unchanged. ``out_frame``, the order of the beats and their
+timing are as in release 1.0, and the latency below still holds. Every finite
+word passes bit for bit, the largest finite values ``0x7F7FFFFF`` and ``0xFF7FFFFF`` and -0.0
+(``0x80000000``) included. A beat with a replaced probe sets
+``ERROR.NONFINITE`` on the edge that writes it into the queue, the same edge
+on which ``NONCONV`` takes the sample's flag. Release 1.0 has no guard and
+passes every probe word unchanged.
+
+The lanes return ``0x7FC00000`` for every NaN and flush subnormals to zero
+(document *Hasparren-WDF engine specification*, section *Arithmetic*), so the
+only non-finite words that reach the guard are ``0x7F800000`` (+inf),
+``0xFF800000`` (-inf) and ``0x7FC00000``, and a test at the ports cannot
+present other NaN codes to it. The guard acts on the egress words alone. The
+states and warm-start voltages of a channel keep their infinite or NaN values,
+so a channel that has diverged can give replaced probes and set ``NONFINITE``
+in every later sample, until the host reloads it as it loads any channel
+(section `Memory windows`_).
+
 When the engine is empty and ``out_ready`` is high, the egress beat of a
 sample transfers 972 cycles after the edge that accepted its ingress beat.
 Lane 0 reaches step 0 seven cycles after that edge, writes the beat at step
@@ -232,9 +256,11 @@ Address          Name               Access  Reset         Contents
 ``0x0000``       ``ID``             RO      0x57440000+L  [31:16] 0x5744, [15:0] L
 ``0x0004``       ``CTRL``           RW      0             [0] ``RUN``, passes start only while 1
 ``0x0008``       ``STATUS``         RO      0             see below
-``0x000C``       ``ERROR``          W1C     0             [0] ``LONG_FRAME``, [1] ``SHORT_FRAME``
+``0x000C``       ``ERROR``          W1C     0             [0] ``LONG_FRAME``, [1] ``SHORT_FRAME``,
+                                                              [2] ``NONFINITE``
 ``0x0010``       ``TOL``            RW      0             FP32 convergence tolerance
 ``0x0014``       ``PROGRAM``        RO      968           T, the program length in core cycles
+``0x0018``       ``REVISION``       RO      1             revision, 1 in release 1.1
 ``0x0020``       ``NONCONV0``       W1C     0             bit c: channel c did not converge, c < 32
 ``0x0024``       ``NONCONV1``       W1C     0             bit c: channel 32 + c did not converge
 ``0x0040 + 4p``  ``NL_GRID_p``      RW      0             [15:0] base b, [23:16] exponent k, both signed
@@ -246,6 +272,10 @@ p runs from 0 to 3 and c from 0 to 63. Every other address below ``0x0200`` is
 unmapped. ``ERROR`` and ``NONCONV`` bits are sticky: an event sets them and a
 write of 1 clears them. A bit that an event sets in the same cycle as the
 write that clears it stays set.
+
+``ERROR.NONFINITE`` is set by a beat with a replaced probe (section
+`Egress`_). In release 1.0 bit 2 of ``ERROR`` is unused, and ``0x0018`` is
+unmapped, so an access to it ends with ``apb_pslverr``.
 
 ``STATUS`` shows the core's live state:
 
@@ -279,6 +309,40 @@ s, and a select below 32 the voltage at root port ``select mod 8``. A coupling
 both ports are in its ``NL_MASK``. ``TOL`` is compared by magnitude, so its
 sign is ignored. Table p, ``NL_GRID_p`` and ``NL_COUPLE_p`` serve root port p
 of every channel.
+
+Release identification
+----------------------
+
+``ID`` is the same in both releases. Software tells them apart by ``REVISION``,
+which reads 1 in release 1.1 and ends with ``apb_pslverr`` in release 1.0. An
+error from ``REVISION`` alone proves nothing, because every access also ends
+with ``apb_pslverr`` while the core is in reset, and one that starts less
+than four ``apb_clk`` cycles after the reset ends may do so too (section
+`Resets`_). A successful ``ID`` read beforehand is not enough either. If
+another agent pulses ``core_rst_n`` between the two reads, a ``REVISION`` read
+that starts two cycles after the release can end with ``apb_pslverr`` on
+release 1.1. Software therefore brackets the reads with a marker in a register
+that a core reset clears:
+
+1. Write a marker to ``CHAN_c`` of a channel that is not active and has no
+   sample queued or in a pass, with ``ACTIVE`` = 0 and some other bit set (for
+   example ``0x00000002``).
+2. Read ``ID``.
+3. Read ``REVISION``.
+4. Read ``CHAN_c`` back.
+
+If the ``REVISION`` read ends without error, the block is release 1.1 and the
+read data give the revision. Release 1.0 is concluded only when the
+``REVISION`` read ends with ``apb_pslverr``, the other three accesses end
+without error and the marker reads back unchanged. In every other case a core
+reset has come between the accesses, and software repeats the procedure.
+
+An entry with ``ACTIVE`` = 0 takes no ingress sample, and a channel without a
+queued sample has no pass that reads its entry, so the marker has no effect on
+traffic. The host later writes the whole entry when it activates the channel.
+``TOL`` is also cleared by a core reset, but it is not suitable, because the
+lanes read it live. Software normally identifies the release at start-up,
+before it activates channels, when every ``CHAN_c`` is free.
 
 Memory windows
 --------------
