@@ -13,13 +13,14 @@ SIGNOFF_CONFIG := signoff/wdf_engine.toml
 SIGNOFF_ONLY ?= lock,design,bench
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)
 
-# Checks of every landing, as CI runs them. The groups run in order. In a group, the lanes
+# Checks of every landing, as CI runs them, on release 1.0 and on the ECO of release 1.1. The groups run in order. In a group, the lanes
 # (split by commas) run side by side, and the steps of a lane (joined by +) one after another.
 # The first lane of a group takes THREADS and the others CHECK_SIDE_THREADS. Every step runs,
 # with its output in a log of its own that is printed when its group ends, and the target
 # fails at the end if any step failed.
-CHECK_PLAN := place,model-tests+signoff-sources layout,check-floorplan+early \
-	routed,targets+equivalence+fourstate+scan-shift+mutants
+CHECK_PLAN := place,model-tests+signoff-sources+eco-model-tests+eco-signoff-sources \
+	layout,check-floorplan+early,eco-mutants \
+	routed,targets+equivalence+fourstate+scan-shift+mutants,release-def+eco-routed+eco-equivalence
 CHECK_SIDE_THREADS := 4
 CHECK_LOGS := $(BUILD)/reports/check
 

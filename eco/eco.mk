@@ -67,7 +67,10 @@ endif
 # The ECO's checks, as for the release: the sources, bench, coverage and mutants on the patched
 # copy, the routed checks on the ECO's layout, and the equivalence of its netlist with the
 # patched RTL
-.PHONY: eco-signoff-sources eco-mutants eco-routed eco-equivalence eco-equivalence-faults eco-views eco-check-views
+.PHONY: eco-model-tests eco-signoff-sources eco-mutants eco-routed eco-equivalence eco-equivalence-faults eco-views eco-check-views
+
+eco-model-tests: eco-sources
+	python3 -m pytest -q $(ECO_SOURCES)/tests/model
 
 eco-signoff-sources: eco-sources
 	$(ECO_MAKE) signoff-sources
@@ -95,3 +98,7 @@ eco-signoff: eco-gds
 eco-equivalence-faults: eco-gds
 	$(ECO_MAKE) equivalence-swap-faults \
 		SWAP_REGISTERS='u_memory_access.access_read_data[0]$$$$_DFF_P_ u_memory_access.access_read_data[2]$$$$_DFF_P_'
+
+# any target of the ECO's build, as make eco-make-TARGET
+eco-make-%: eco-sources
+	$(ECO_MAKE) $*

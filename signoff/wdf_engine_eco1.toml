@@ -130,3 +130,25 @@ fails = "bench:run/test=circuits"
 [[fault]]
 patch = "tests/faults/eco1_guard_exponent.patch"
 fails = "bench:run/test=edges"
+
+# The ECO's own bounds, from its trial on the release's layout (document *Hasparren-WDF engine
+# specification*, section *Release 1.1*)
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 260
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1300
