@@ -68,6 +68,7 @@ signoff:
 	$(MAKE) --no-print-directory release-def || failed="$$failed release-def"; \
 	$(MAKE) --no-print-directory signoff-steps || failed="$$failed release-1.0"; \
 	$(MAKE) --no-print-directory eco-sources && $(ECO_MAKE) signoff-steps || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory eco-lef-pins || failed="$$failed eco-lef-pins"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: release 1.0 and release 1.1 passed every step"
 
@@ -206,3 +207,13 @@ isolation-faults: $(BUILD)/power/workload.pins.saif
 		partial:$(BUILD)/power/partial16.pins.saif full:$(BUILD)/power/workload.pins.saif idle:$(BUILD)/power/idle.pins.saif
 	grep -q '^ISOLATION FAIL: port 0 registers of lane 0 toggle' $(BUILD)/faults/isolation.txt
 	@echo "isolation: port 0 given as unused fails, as it should"
+
+# Global-route overflow of the routed layout's placement, routed afresh with the global route
+# stage's settings; the router's own message gives the figure.
+.PHONY: route-overflow
+
+route-overflow: $(BUILD)/$(ROUTED_STAGE).odb flow/route_overflow.tcl
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	$(LAYOUT) flow/route_overflow.tcl > $(LOGS)/route_overflow.log 2>&1 || { tail -20 $(LOGS)/route_overflow.log; exit 1; }
+	grep -E 'gcell edges exceed|Overflow:' $(LOGS)/route_overflow.log | tail -n 2 | tee $(BUILD)/reports/route_overflow.txt
+	grep -q 'exceed' $(BUILD)/reports/route_overflow.txt

@@ -102,3 +102,19 @@ eco-equivalence-faults: eco-gds
 # any target of the ECO's build, as make eco-make-TARGET
 eco-make-%: eco-sources
 	$(ECO_MAKE) $*
+
+# Release 1.1's abstract against release 1.0's: the same outline and pins, and the same check
+# shown failing on a copy with the apb_clk pin a site to the east
+.PHONY: eco-lef-pins eco-lef-pins-faults
+
+eco-lef-pins:
+	python3 tests/views/lef_pins.py $(RELEASE_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
+
+eco-lef-pins-faults:
+	@mkdir -p $(ECO_BUILD)/faults
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); pin = re.search(r"PIN apb_clk\n.*?RECT\s+(\S+)", text, re.S); \
+		start, end = pin.span(1); moved = f"{float(pin.group(1)) + 0.054:.3f}"; \
+		open(sys.argv[2], "w").write(text[:start] + moved + text[end:])' \
+		$(ECO_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/faults/pin_moved.lef
+	! python3 tests/views/lef_pins.py $(RELEASE_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/faults/pin_moved.lef
+	@echo "lef-pins: the abstract with apb_clk moved fails, as it should"
