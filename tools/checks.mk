@@ -34,16 +34,18 @@ equivalence-faults: $(BUILD)/3_3_placed.odb
 	@echo "equivalence: the copy with in_ready inverted fails there, as it should"
 
 # a copy with the data inputs of two registers (SWAP_REGISTERS) trading nets, as if an ECO had
-# copied each cone onto the other, which eqcheck must find unequal at those registers
+# copied each cone onto the other, which eqcheck must find unequal at the output that they reach
+# (SWAP_OUTPUT)
 SWAP_REGISTERS ?=
+SWAP_OUTPUT ?=
 
 equivalence-swap-faults: $(EQUIVALENCE_NETLIST)
 	$(sources_unchanged)
 	@mkdir -p $(BUILD)/faults
-	python3 tests/eco/swap_cones.py $< $(BUILD)/faults/cones_swapped.v $(SWAP_REGISTERS)
+	python3 tests/eco/swap_cones.py $< $(BUILD)/faults/cones_swapped.v $(foreach register,$(SWAP_REGISTERS),'$(register)')
 	! tools/equivalence.sh $(BUILD)/faults/cones_swapped.v $(BUILD)/synth/stages $(BUILD)/equivalence_swap_fault scan
 	grep -qx 1 $(BUILD)/equivalence_swap_fault/eqcheck_status
-	for register in $(SWAP_REGISTERS); do grep -qF "$${register%%\$$*}" $(BUILD)/equivalence_swap_fault/eqcheck.out || exit 1; done
+	grep -qF 'Found difference for PO: $(SWAP_OUTPUT) ' $(BUILD)/equivalence_swap_fault/eqcheck.out
 	@echo "equivalence: the copy with two registers' cones swapped fails there, as it should"
 
 # poppy: four-state run of the RTL through both resets
