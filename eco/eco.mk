@@ -94,10 +94,12 @@ eco-signoff: eco-gds
 	$(ECO_MAKE) signoff-steps
 
 # A copy of the ECO's netlist with the cones of access read data bits 0 and 2 swapped between
-# their registers, which the equivalence check must find unequal there
+# their registers, which the equivalence check must find unequal at apb_prdata[0], whose
+# register takes bit 0
 eco-equivalence-faults: eco-gds
 	$(ECO_MAKE) equivalence-swap-faults \
-		SWAP_REGISTERS='u_memory_access.access_read_data[0]$$$$_DFF_P_ u_memory_access.access_read_data[2]$$$$_DFF_P_'
+		SWAP_REGISTERS='u_memory_access.access_read_data[0]$$$$_DFF_P_ u_memory_access.access_read_data[2]$$$$_DFF_P_' \
+		SWAP_OUTPUT='apb_prdata[0]'
 
 # any target of the ECO's build, as make eco-make-TARGET
 eco-make-%: eco-sources
