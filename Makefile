@@ -124,7 +124,8 @@ release: gds
 		[[ $$status -eq 0 && $$(grep '^SIGNOFF ' $(LOGS)/release.log | tail -n 1) =~ ^SIGNOFF\ PASS ]]
 
 # the checks shown failing on broken copies, outside CI
-check-faults: fourstate-faults scan-shift-faults equivalence-faults targets-faults power-ratios-faults isolation-faults check-views-faults
+check-faults: fourstate-faults scan-shift-faults equivalence-faults targets-faults power-ratios-faults isolation-faults check-views-faults \
+	release-def-faults eco-equivalence-faults eco-lef-pins-faults
 
 model-tests:
 	python3 -m pytest -q tests/model
