@@ -78,8 +78,11 @@ eco-signoff-sources: eco-sources
 eco-mutants: eco-sources
 	$(ECO_MAKE) mutants
 
+# The routed checks, and the ECO stage's list of removed and added cells against the committed
+# one that the sign-off configuration includes
 eco-routed: eco-gds
 	$(ECO_MAKE) routed
+	cmp signoff/wdf_engine_eco1.frozen.toml $(ECO_BUILD)/frozen_except.toml
 
 eco-equivalence: eco-gds
 	$(ECO_MAKE) equivalence

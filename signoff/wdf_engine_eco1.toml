@@ -1,5 +1,5 @@
 # Release 1.1: the functional ECO on the routed layout of release 1.0, against the same limits
-include = ["signoff/wdf_engine.limits.toml", "build/wdf_engine_eco1/frozen_except.toml"]
+include = ["signoff/wdf_engine.limits.toml", "signoff/wdf_engine_eco1.frozen.toml"]
 design = "build/wdf_engine_eco1/sources/design.json"
 patience = 3
 
@@ -15,11 +15,15 @@ gds = "$build/final/wdf_engine.gds"
 
 # The ECO starts from the release's routed layout, whose ports, pins, outline, placement and
 # clock tree it keeps. The cells that it removes and the flop that it adds are listed by the ECO
-# stage in the file included above.
+# stage, and the list is committed in the file included above, which must equal the rebuilt one.
 [frozen]
 start = "$release/final/wdf_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "removed: the start's logic that the new cones replace, swept by the ECO stage; added: the new register ERROR bit 2, whose clock joins a leaf of the start's tree"
+[[rebuilt]]
+committed = "signoff/wdf_engine_eco1.frozen.toml"
+built = "$build/frozen_except.toml"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
