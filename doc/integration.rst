@@ -9,13 +9,47 @@ what the chip needs for that. The ports and registers are given in the
 document *Hasparren-WDF engine interface*, and the design in the
 *Hasparren-WDF engine specification*.
 
-The block is signed off (see the README), and the views are those of the
-final layout, that of run ``clock-macro-feed``. Every figure names the run
-that it comes from. ``signoff-closure`` is the whole sign-off run on that
-layout, and it ended with SIGNOFF PASS. The views, their check, the clock
-targets and the power figures were taken by the project's own make targets
-on the same layout, and they carry the layout's run name. The release run
-is recorded in the README, section *Release 1.0*.
+These notes describe release 1.1, the functional ECO on the routed layout of
+release 1.0 (run ``functional-eco``), whose views the chip takes. Every
+figure names the run that it comes from. ``signoff-eco1`` is the whole
+sign-off run on that layout. The views, their check, the clock targets and
+the power figures were taken by the project's own make targets on the same
+layout, and they carry the layout's run name. Release 1.0's figures (runs
+``clock-macro-feed`` and ``signoff-closure``) are in the README beside those
+of release 1.1.
+
+Release 1.1
+===========
+
+Release 1.1 replaces an infinite or NaN probe word by +0.0 at the egress
+port, flags it in ``ERROR.NONFINITE`` and adds the ``REVISION`` register
+(document *Hasparren-WDF engine interface*). It was made on release 1.0's
+routed layout without placing or routing the block again, so the chip takes
+some views anew and keeps the others:
+
+==========================  ===================================================
+View                        Release 1.1 against release 1.0
+==========================  ===================================================
+``wdf_engine.v``            new: 462 cells added and 244 removed
+``wdf_engine_slow.lib``     new, the same pins and arcs
+``wdf_engine_fast.lib``     new, the same pins and arcs
+``wdf_engine_slow.spef``    new
+``wdf_engine_fast.spef``    new
+``wdf_engine.gds``          new
+``wdf_engine.lef``          the same outline and pins (``make eco-lef-pins``)
+``wdf_engine.sdc``          unchanged
+scan chain description      new: chain 14 is one flop longer (see `Scan`_)
+==========================  ===================================================
+
+Software tells the releases apart by ``REVISION``, with the procedure of the
+interface document, section *Release identification*: an error from
+``REVISION`` alone does not mean release 1.0, because a core reset between
+the accesses gives one too.
+
+The block's base layers have no spare cells. Release 1.1 added and removed
+cells in them, and a later change will be a base-layer ECO in the same way,
+made by ``flow/functional_eco.tcl`` on the routed database of the release
+before it.
 
 Views
 =====
@@ -74,10 +108,13 @@ worst setup and hold slack with the sign-off run's at the same corner. The
 model may read at most 2 ps and 5% of the delay inside the block that the
 check spans more slack than sign-off, and at most 2 ps and 10% of it less,
 because a pessimistic model costs the chip margin but hides no miss. In run
-``clock-macro-feed`` all 438 port checks at each corner kept within that
-tolerance, 434 of them exact, against the timing of ``signoff-closure``. The
-largest difference was 23.6 ps at SS on ``apb_prdata[11]``, where the model
-reads less setup slack than sign-off on a delay of about 400 ps.
+``functional-eco`` all 438 port checks at each corner kept within that
+tolerance, 434 of them exact, against the timing of ``signoff-eco1``. The
+largest difference was 23.7 ps at SS on ``apb_prdata[11]``, where the model
+reads less setup slack than sign-off on a delay of about 400 ps. It comes from
+the flow's extraction of the M2 net ahead of that port's buffer, which reads
+0.7 fF more than sign-off's (run record *Hand-off views*, section *The gap on
+apb_prdata[11], traced*).
 
 Outline and pins
 ================
@@ -85,7 +122,8 @@ Outline and pins
 The die is 253.530 x 169.020 um. Signal routing inside stops at M7, and the
 abstract closes M1 to M7 over the whole outline, so the chip routes no signal
 wire across the block. The pins stand on the edges as the specification
-places them (run ``clock-macro-feed``, ``make check-views``):
+places them (run ``functional-eco``, ``make check-views``). Release 1.1 has
+the same outline and pins as release 1.0 (``make eco-lef-pins``):
 
 =====  =====  =======  =====================================================
 Edge   Pins   Layer    Ports
@@ -109,18 +147,18 @@ Both clocks enter without a divider or a generated clock. The port budgets
 count from the mean clock arrival at the block's registers, not from the
 pin, so the chip balances that arrival against the registers of the sample
 fabric and the host bridge. The mean arrivals are sign-off's
-(``signoff-closure``). The insertion delay and skew come from the target
-check (``make targets``, run ``clock-macro-feed``), which takes the
+(``signoff-eco1``). The insertion delay and skew come from the target
+check (``make targets``, run ``functional-eco``), which takes the
 arrivals without derates over every register and SRAM clock pin.
 
 =============================================  =================  =================
 Figure                                         SS                 FF
 =============================================  =================  =================
-``core_clk`` mean register arrival             288.8 ps           169.9 ps
-``core_clk`` latest arrival (insertion delay)  305.1 ps           174.4 ps
-``core_clk`` skew                              31.4 ps            22.5 ps
-``core_clk`` reference register, early, late   267.5, 313.7 ps    156.1, 183.7 ps
-``apb_clk`` mean register arrival              116.3 ps           68.5 ps
+``core_clk`` mean register arrival             288.9 ps           170.0 ps
+``core_clk`` latest arrival (insertion delay)  305.2 ps           174.6 ps
+``core_clk`` skew                              31.5 ps            22.6 ps
+``core_clk`` reference register, early, late   268.3, 313.1 ps    157.2, 182.7 ps
+``apb_clk`` mean register arrival              116.3 ps           68.6 ps
 ``apb_clk`` reference register, early, late    103.4, 125.5 ps    61.9, 74.2 ps
 =============================================  =================  =================
 
@@ -128,7 +166,8 @@ The insertion delay must stay at most 380 ps and the skew at most 60 ps, as
 the specification requires. The reference registers are those that
 sign-off's constraints chose at each corner, and their arrivals, with 5%
 OCV, come from the layout's own extraction (``views_clock_arrivals.tsv`` in
-the build's reports, run ``clock-macro-feed``).
+the build's reports, run ``functional-eco``). The new flop of release 1.1
+moved the ``core_clk`` reference to another register near the mean.
 
 Timing at the boundary
 ======================
@@ -138,31 +177,32 @@ The block was closed with the budgets of the interface document (section
 5 ns on APB, each way, with ``BUFx4_ASAP7_75t_R`` driving every input and
 10 fF on every output. ``in_ready``, ``out_valid``, ``out_data`` and
 ``out_frame`` come straight from flip-flops. The worst slack of each
-interface within those budgets, from the models in run ``clock-macro-feed``
-with the figure of ``signoff-closure`` beside it, is:
+interface within those budgets, from the models in run ``functional-eco``
+with the figure of ``signoff-eco1`` beside it, is:
 
 ==========  ======  ===========  ============  =====================
 Interface   Check   Model, SS    Model, FF     Sign-off, SS / FF
 ==========  ======  ===========  ============  =====================
-Ingress     setup   77.7 ps      243.1 ps      78.1 / 237.9 ps
-Ingress     hold    79.2 ps      11.6 ps       74.8 to 87.1 / 14.8 ps
-Egress      setup   104.2 ps     292.3 ps      109.1 / 292.5 ps
-Egress      hold    29.5 ps      8.3 ps        37.1 / 11.4 ps
-APB         setup   4,615.2 ps   4,793.8 ps    at most 4,626.0 / 4,799.9 ps
-APB         hold    40.6 ps      9.5 ps        41.4 / 9.6 ps
+Ingress     setup   75.7 ps      242.8 ps      75.9 / 237.7 ps
+Ingress     hold    77.0 ps      11.4 ps       74.7 to 84.5 / 14.5 ps
+Egress      setup   102.3 ps     291.8 ps      106.9 / 292.1 ps
+Egress      hold    27.2 ps      8.0 ps        35.1 / 11.1 ps
+APB         setup   4,615.1 ps   4,793.8 ps    at most 4,625.9 / 4,799.9 ps
+APB         hold    40.6 ps      9.5 ps        41.5 / 9.6 ps
 ==========  ======  ===========  ============  =====================
 
 Sign-off keeps only the worst path of each endpoint, so for an input it may
 give a range, and the APB setup figure is a bound. The worst port hold
-slack of the models is 8.3 ps at FF on ``out_ready``, and that of sign-off
+slack of the models is 8.0 ps at FF on ``out_ready``, and that of sign-off
 9.6 ps at FF on ``apb_paddr``.
 
 Hold inside the block keeps a margin for the chip. Timing of a chip with a
 block flat in it can read the block's inner hold paths 4 to 6 ps worse than
 the block alone, so the ECO stage repairs hold to 10 ps on its own
-extraction. Sign-off reads 7.1 ps of hold slack at FF and 65.9 ps of setup
-slack at SS (``signoff-closure``), which leaves 1.1 to 3.1 ps of hold for
-flat timing. A larger hold margin was tried and cost far more setup than it
+extraction, and the ECO of release 1.1 repaired the logic that it touched to
+the same 10 ps. Sign-off reads 7.1 ps of hold slack at FF and 65.9 ps of setup
+slack at SS (``signoff-eco1``, as ``signoff-closure`` read on release 1.0),
+which leaves 1.1 to 3.1 ps of hold for flat timing. A larger hold margin was tried and cost far more setup than it
 gave hold (run record *Hold margin for the chip*).
 
 Supply and power
@@ -172,23 +212,24 @@ The requirements allow a static drop of 3% on each rail, and the drops of
 the chip's grid and of the block's own grid add. We give the block half of
 it, 1.5%, and leave 1.5% to the chip from its bumps to the block's M9 pins.
 Fed over its M9 pins, the block's own drop is 0.93% on ``VDD`` and 1.11% on
-``VSS`` (``signoff-closure``), with the macros drawing the specification's
+``VSS``, with the macros drawing the specification's
 estimate (2.0 mW per 256x64 or 128x64 macro and 3.5 mW per 256x128 or 64x256
-macro) on top of their Liberty power. Both drops rest on that estimate.
+macro) on top of their Liberty power (``signoff-eco1``). Both drops rest on
+that estimate.
 
 The power of the standard cells, at the typical corner (TT, 0.7 V, 25 C),
 comes from the testbench's own runs on the routed netlist with extracted
-wires (``make power-ratios``, run ``clock-macro-feed``):
+wires (``make power-ratios``, run ``functional-eco``):
 
 ==========================================  ==============  ==========================
 Workload                                    Power           Source
 ==========================================  ==============  ==========================
 Full load, standard cells                   12.13 mW        ``make power-ratios``
 Idle, queues empty, standard cells          1.33 mW         ``make power-ratios``
-16 of 64 channels, standard cells           4.17 mW         ``make power-ratios``
+16 of 64 channels, standard cells           4.18 mW         ``make power-ratios``
 Macros, their Liberty views (estimate)      50.0 mW         ``make power-ratios``
 Macros, specification (estimate)            37.5 mW         specification
-Full load, macros included (estimate)       100.1 mW        ``signoff-closure``
+Full load, macros included (estimate)       100.1 mW        ``signoff-eco1``
 ==========================================  ==============  ==========================
 
 Resets
@@ -201,8 +242,8 @@ synchronizer of its own clock, so the chip needs no reset sequencing between
 them. The interface document (section *Resets*) gives the whole behaviour,
 and the testbench's run ``test=resets`` tests each reset alone in
 mid-traffic, both together and an access in the first cycle after each
-(``signoff-closure``). An APB access just after a reset waits up to 7
-``apb_clk`` cycles, within its bound of 8 (``signoff-bench-final``).
+(``signoff-eco1``). An APB access just after a reset waits up to 7
+``apb_clk`` cycles, within its bound of 8 (``signoff-eco1``).
 
 =====================  =====================================================
 Reset alone            Effect
@@ -221,16 +262,23 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
 shift at 100 MHz in shift mode with ``scan_en`` and ``scan_mode`` at 1 and
-both clocks in the same phase. Chains 0 to 6 hold 1,540 flops and chains 7 to
-15 hold 1,539 (run ``clock-macro-feed``). Every scan flop passes its bit on
+both clocks in the same phase. Chains 0 to 6 and 14 hold 1,540 flops and the
+others 1,539 (run ``functional-eco``). Every scan flop passes its bit on
 from its inverted output, so ``scan_out[i]`` gives the bit shifted in as many
 shifts earlier as the chain is long, inverted where that length is odd
-(chains 7 to 15). The 89 ``apb_clk`` flops head chain 0 at positions 0 to
-88, followed by the lockup latch ``scan_lockup_apb``, which holds their last
-bit through the low phase of ``apb_clk``, and then the ``core_clk`` flops.
-The flow writes the order of every chain to ``scan_chains.tsv`` in the build
-folder (chain, position, instance). ``make scan-shift`` shifted a pattern
-through every chain of the routed netlist (run ``clock-macro-feed``).
+(chains 7 to 13 and 15). The 89 ``apb_clk`` flops head chain 0 at positions
+0 to 88, followed by the lockup latch ``scan_lockup_apb``, which holds their
+last bit through the low phase of ``apb_clk``, and then the ``core_clk``
+flops. The flow writes the order of every chain to ``scan_chains.tsv`` in the
+build folder (chain, position, instance). ``make scan-shift`` shifted a
+pattern through every chain of the routed netlist (run ``functional-eco``).
+
+Release 1.1 changed chain 14 alone. Its new flop, ``ERROR`` bit 2
+(``u_regs.error_flags[2]``), stands at position 1,154, between lane 1's
+``read_address[3]`` and ``read_address[2]``, so every flop after it moved one
+place down, the chain grew from 1,539 to 1,540 flops, and its ``scan_out``
+is no longer inverted. A chip-level test of release 1.0 must take the new
+description for that chain.
 
 Throughput
 ==========
@@ -238,10 +286,10 @@ Throughput
 The block runs three lanes. The requirements allow 1,024/L cycles per
 channel sample, which is 341.3 at three lanes, so one 64-channel frame may
 take 21,846 core cycles, a frame rate of 48.06 kHz at 1.05 GHz. At full load
-the testbench measures 329.53 cycles per sample (``signoff-closure``). The
+the testbench measures 329.53 cycles per sample (``signoff-eco1``). The
 paced run ``test=paced_throughput`` offers 64-channel frames every 21,846
 cycles and keeps 543 cycles of margin in its worst frame (figure
-``bench_throughput_frame_margin_cycles`` of ``signoff-closure``). 64 channels
+``bench_throughput_frame_margin_cycles`` of ``signoff-eco1``). 64 channels
 at 96 kHz is the six-lane case, and this block does not carry it. It carries 32
 channels at 96 kHz (``test=paced32``).
 

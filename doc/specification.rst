@@ -1079,3 +1079,73 @@ In a synthesis trial with the file cut to the plan's 81 words and a third read
 port replaced by a capture register, six lanes still came to 128,814 cells
 (run ``synth-file81-ports2``), about 18,500 a lane (run record *Lane count from the first synthesis*,
 section *Six lanes with the plan's register file*).
+
+Release 1.1
+===========
+
+Release 1.1 keeps the sample fabric free of infinities and NaNs from a channel
+whose circuit has diverged, and adds ``ERROR.NONFINITE`` and ``REVISION``
+(document *Hasparren-WDF engine interface*, sections *Egress*, *Registers* and
+*Release identification*). It is made as a functional ECO on the routed layout
+of release 1.0, whose RTL, constraints and flow stay as they are. The RTL
+change is ``eco/rtl.patch``, and make applies it to a copy.
+
+The guard
+---------
+
+The guard sits in ``wdf_egress`` between the lane collector and the
+write-data port of the egress queue macro. The collector ORs the lanes' beats,
+each masked by its lane's write strobe, and at most one lane writes in a
+cycle. Each 32-bit half of the collected beat is tested on its exponent field
+alone, and a half whose bits 30:23 are all ones is written as zero. The queue
+then holds only guarded words, so the read side, the output register and
+``out_frame`` are untouched, and the order and timing of the beats at the port
+are those of release 1.0.
+
+``wdf_egress`` also gives ``nonfinite_written``, a beat written with either
+half replaced, in the cycle of the write. ``wdf_regs`` ORs it into
+``ERROR[2]`` in that cycle, as ``nonconvergence_set`` goes into ``NONCONV``,
+so both flags of a beat are set on the same edge. A write of 1 clears the bit
+at the end of the access cycle, and a set in that cycle wins. ``REVISION`` is
+register index 6 (``0x0018``) and reads 1.
+
+Timing
+------
+
+In release 1.0's sign-off run the worst setup slack into the queue's
+write-data pins was 194.9 ps at SS, at a period of 952 ps, and the guard adds
+an AND of eight exponent bits and a mask to that path. The flag's set path
+runs from the lanes' egress registers through the collector and the exponent
+test to the ``ERROR`` flop, about 180 um beyond the queue. On the ECO layout
+the flow reads 44.5 ps of setup slack at SS on its worst path, against
+53.1 ps on release 1.0's layout, and hold is unchanged at 6.2 ps (run
+``functional-eco``).
+
+The ECO's targets
+-----------------
+
+The ECO stage copies into the routed database only the cones of the inputs
+whose function changed: the 64 write-data pins of the queue, access read data
+bits 0 and 2 and the access error flag, and the new flop, 69 endpoints in
+all. Nets that the layout already has are used as they stand, so 271 cells
+are copied. Start cells are held, so repair may add buffers on the new nets
+but may neither resize nor move a start cell. The bounds of the sign-off
+configuration are derived from that:
+
+=====================  =========  =====  ===================================================
+Figure                 ECO trial  Bound  Derivation
+=====================  =========  =====  ===================================================
+``cells_added``        462        500    271 copied cells, the flop, and the repair's
+                                         buffers, about 0.7 a copied cell (190)
+``cells_removed``      244        260    the replaced collector and read multiplexer gates
+                                         with their repair and hold buffers
+``cells_resized``      0          0      start cells are held
+``cells_moved``        0          0      start cells are locked
+``nets_rerouted``      1,237      1,300  884 nets whose pins changed, the neighbours that
+                                         the router rips up and the clock leaf
+=====================  =========  =====  ===================================================
+
+The bounds leave about 5% over the trial, so a small change of the repair
+passes and a second copy of a cone fails. The block's targets are those of
+release 1.0, unchanged. The run record *Release 1.1, the functional ECO on
+release 1.0's layout* gives the trial and what failed on the way.

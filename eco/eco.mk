@@ -6,6 +6,8 @@ RELEASE_BUILD := build/$(DESIGN)
 ECO_BUILD := build/$(DESIGN)_eco1
 ECO_SOURCES := $(ECO_BUILD)/sources
 ECO_STAGE := 6_1_functional_eco
+# The ECO stage runs on 8 threads wherever make runs it, so that its layout repeats exactly.
+ECO_THREADS := 8
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_COPIED := $(shell find rtl tb model tests/cases tests/model -type f -not -path '*/__pycache__/*' | sort)
@@ -60,7 +62,7 @@ $(BUILD)/$(ECO_STAGE).odb $(BUILD)/$(ECO_STAGE).spef $(BUILD)/scan_chains.tsv $(
 	echo 'source flow/config.tcl; puts [join [dict get $$liberty slow] \n]' | tclsh > $(BUILD)/liberty_slow.txt
 	python3 flow/eco_cones.py $(RELEASE_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) $(BUILD)/liberty_slow.txt \
 		$(BUILD)/eco_cones.tcl $(BUILD)/reports/eco_cones.txt
-	ECO_PREFIX=eco1_ ECO_START_DIR=$(RELEASE_BUILD) ECO_CONES=$(BUILD)/eco_cones.tcl \
+	ECO_PREFIX=eco1_ ECO_START_DIR=$(RELEASE_BUILD) ECO_CONES=$(BUILD)/eco_cones.tcl THREADS=$(ECO_THREADS) \
 		$(LAYOUT) flow/functional_eco.tcl > $(LOGS)/functional_eco.log 2>&1 || { tail -20 $(LOGS)/functional_eco.log; exit 1; }
 endif
 

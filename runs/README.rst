@@ -52,10 +52,19 @@ Run                              Stage         WNS (ps)    TNS (ns)    Hold (ps)
 ``strips-seed2``                 global route  0           unrecorded  unrecorded  2,613     n/a  unrecorded  unrecorded
 ``clock-macro-feed``             GDS           0           0           10.0        2,462     0    98,857      28,966
 ``release-1.0``                  GDS           0           0           10.0        2,462     0    98,857      28,966
+``eco1-cones``                   ECO search    n/a         n/a         n/a         n/a       n/a  81,243      n/a
+``eco1-trial``                   ECO           0           0           6.2         n/a       0    99,112      28,986
+``functional-eco``               ECO           0           0           6.2         2,282     0    99,075      28,986
 ===============================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
-included). The area is the placed cells' and macros' area from the placement
+included). The release 1.1 rows start from the layout of ``clock-macro-feed``.
+Their hold is that of the ECO stage's report, which takes the shift mode's
+scan inputs in too and reads 6.2 ps on its start as on its result, and the
+overflow of ``functional-eco`` is that of its placement routed afresh (``make
+route-overflow``), 2,282 tracks against 1,083 for the layout of
+``clock-macro-feed`` routed the same way. ``eco1-cones`` gives the cells of
+the synthesized release 1.1 netlist. The area is the placed cells' and macros' area from the placement
 report, except for ``synth-l6``, whose figure is the synthesized area. The
 three synthesis trials give synthesized cells at six lanes without the macros.
 
@@ -139,3 +148,7 @@ Records
   SIGNOFF PASS (``signoff-closure``), the bench's figures recorded again
   (``signoff-bench-final``), the mutant check on the final bench, and the
   release run.
+- ``functional_eco.rst``: release 1.1 as a functional ECO on the routed layout
+  of release 1.0: the endpoints whose function changed, the cones copied, the
+  flop's clock and scan link, the repair and routing of the touched nets, and
+  what failed on the way (``eco1-cones``, ``eco1-trial``, ``functional-eco``).

@@ -236,3 +236,41 @@ which the timer does not use there. With the new bar ``make check-views``
 passes on the final layout (``VIEWS PASS``), and ``make check-views-faults``
 sees all four faults fail.
 
+
+The gap on ``apb_prdata[11]``, traced
+-------------------------------------
+
+We timed the path at SS three ways: with sign-off's own inputs (which gave
+sign-off's slack exactly, 4,715.4 ps of setup and 187.9 ps of hold), with the
+same commands and the flow's SPEF in place of sign-off's, and through the
+model as ``tests/views/port_timing.tcl`` does (4,691.8 and 205.0 ps). The
+extra time is in the net ahead of the port buffer, not in the port net. Every
+read data bit leaves its register through an INVxp33 into the BUFx2 that
+drives the port. For bit 11 that inverter drives 10.9 um of M2
+(``net16730``), which the flow's extraction gives 2.58 fF and sign-off's
+1.88 fF. At SS that makes the inverter 14.4 ps slower and its output slew
+143 ps instead of 112 ps, which costs the buffer another 5.9 ps.
+
+===============================================  ==========
+Part of the 23.6 ps of setup                     ps
+===============================================  ==========
+Extraction of ``net16730``                       +20.3
+Extraction of the register's output net          +1.1
+Launch clock tree                                -0.9
+Reference arrival of the check (flow's SPEF)     +2.0
+Model against flat timing on the same SPEF       +1.1
+===============================================  ==========
+
+The 17.1 ps of hold parts the same way (14.7 ps extraction, 1.8 ps reference
+arrival, 0.6 ps model). Over the whole layout the flow's extraction reads
+8.4% more capacitance than sign-off's, about 20% more per um on M2 and 0 to
+8% on M3 to M7. Across the 32 read data bits the gap follows the difference
+on the inverter's net at about 29 ps/fF (correlation 0.98), and bit 11 has
+the largest. The output load, the table ranges, the early and late groups,
+CRPR and the derates account for 1.1 ps at most between them. The release
+1.1 views give the same figures (23.7 and 17.1 ps pessimistic), since the
+ECO left these routes alone. We did not trace the FF corner (8.8 and 7.5 ps
+there), nor why the two extractions part on M2. A model that agrees more
+closely would have to be written from sign-off's extraction instead of the
+one that ``flow/views.tcl`` runs. The gap is pessimistic, and the one-sided
+bar passes it.
