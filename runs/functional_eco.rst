@@ -39,6 +39,39 @@ These are exactly the endpoints that the change's design review expected.
 Random patterns can miss a change that few input values show; the
 equivalence check of the final netlist against the patched RTL is the proof.
 
+Bench
+-----
+
+``eco/bench.patch`` adds the case within ``test=edges`` (the run list is
+release 1.0's): the ``nonfinite`` scenario of ``tests/cases/gen_vectors.py``
+after a core reset, then the aimed ``ERROR`` accesses around a replaced
+beat's queue write, then ``REVISION`` around a core reset. ``test=edges``
+grew from about 8 s to 13 s and 120,284 core cycles. The patched model
+changed the expected beats of ``edges`` (12 beats, channels 47 to 52) and of
+the ``specials`` scenario (10 beats), and the ``ERROR`` reads that now see
+bit 2. Regenerated in a copy, the vectors equal the committed ones.
+
+With the patched bench on release 1.0's RTL the run stops at its first
+failure::
+
+    BENCH FAIL edges: egress beat 3 is ff8000007f800000 frame 0, expected 0000000000000000 frame 0
+
+A copy of the bench that does not stop gave 59 failures in ``edges``, 2 in
+``frames`` and 15 in ``circuits``, among them::
+
+    frames script entry 330: APB read of 0018 ended with pslverr 1, expected 0
+    nonfinite script entry 278: APB read of 000c gave 00000003, expected 00000007
+    ERROR.NONFINITE cleared on the edge of a replaced beat's egress write: APB read of 000c gave 00000000, expected 00000004
+    REVISION after a write: APB read of 0018 ended with pslverr 1, expected 0
+
+Seven one-line changes to release 1.1's RTL, tried in copies, each failed
+``test=edges``: the whole beat zeroed when either probe is non-finite, a
+guard on words at or above ``0x7F7FFFFF``, clear winning over set, the flag
+set a cycle late, the flag set on every beat, a write of 1 not clearing bit
+2, and a core reset keeping bit 2. The checks around ``REVISION`` in reset
+cannot fail on release 1.0, where ``0x0018`` ends with ``apb_pslverr``
+anyway.
+
 Placement, clock and scan
 -------------------------
 
