@@ -543,9 +543,10 @@ all run in ``test=circuits``.
        built from the notes fails on every bit of that chain.
      - serious
      - Fixed. The ECO stage rewrites the chain description, and the integration
-       notes give the new chain lengths (seven chains of 1,540 and nine of
-       1,539) and the inverted chains.
-     - ``make scan-shift`` on the release 1.1 netlist
+       notes give the new chain lengths (chains 0 to 6 and 14 of 1,540 flops,
+       the other eight of 1,539), the inverted chains (7 to 13 and 15) and the
+       place of the new flop in chain 14.
+     - ``make scan-shift`` on the release 1.1 netlist (run ``functional-eco``)
    * - 44
      - Software reads ``ID`` without error, another agent then holds
        ``core_rst_n`` low for 100 ns, and the ``REVISION`` read starts two
