@@ -55,6 +55,8 @@ Run                              Stage         WNS (ps)    TNS (ns)    Hold (ps)
 ``eco1-cones``                   ECO search    n/a         n/a         n/a         n/a       n/a  81,243      n/a
 ``eco1-trial``                   ECO           0           0           6.2         n/a       0    99,112      28,986
 ``functional-eco``               ECO           0           0           6.2         2,282     0    99,075      28,986
+``ci-eco1``                       ECO           0           0           6.2         2,282     0    99,075      28,986
+``release-1.1``                  ECO           0           0           6.2         2,282     0    99,075      28,986
 ===============================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -151,4 +153,6 @@ Records
 - ``functional_eco.rst``: release 1.1 as a functional ECO on the routed layout
   of release 1.0: the endpoints whose function changed, the cones copied, the
   flop's clock and scan link, the repair and routing of the touched nets, and
-  what failed on the way (``eco1-cones``, ``eco1-trial``, ``functional-eco``).
+  what failed on the way (``eco1-cones``, ``eco1-trial``, ``functional-eco``),
+  its sign-off run (``signoff-eco1``), the CI run and the release run of
+  release 1.1 (``ci-eco1``, ``release-1.1``).

@@ -170,3 +170,29 @@ abstract has release 1.0's outline and pins (``make eco-lef-pins``), and
 A first attempt at this run was stopped by the machine's memory limit, with a
 CI trial running beside it, after 23 checks had passed. Only the run above
 counts.
+
+CI and release runs
+-------------------
+
+``ci-eco1`` is ``.ci/run`` in a clean clone of commit ``0e0264a``. Every
+step passed in 93 minutes, 42 of them paused so that it fitted in memory
+beside the release run::
+
+    check: eco-mutants      passed    812 s
+    check: release-def      passed      2 s
+    check: routed           passed   4154 s
+    check: eco-routed       passed   4646 s
+    check: eco-equivalence  passed     48 s
+
+``release-1.1`` is ``make signoff SIGNOFF_RUN_ARGS=--release`` in a fresh
+clone of the same commit. Release 1.0's DEF matched its checksum, and its
+steps up to the targets passed in order, its sign-off run ending ``SIGNOFF
+PASS wdf_engine: 30 passed``. The make was then stopped and its remaining
+steps run in two lanes side by side, as the README describes, all passing.
+Release 1.1's sign-off run with the release bars ended::
+
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS wdf_engine_eco1: 32 passed; not applicable: antenna, levels
+
+The ECO's final DEF in both clones equalled the one of ``functional-eco``
+byte for byte.
