@@ -86,9 +86,12 @@ Channel assignment
 Each accepted beat gets its channel at once, from the ``ACTIVE`` bits of the
 channel table in that cycle and the channel of the previous kept beat:
 
-- A beat with ``in_frame = 1`` goes to the lowest active channel. If the
-  previous frame had not reached its highest active channel, ``ERROR.SHORT_FRAME``
-  is set, and the channels it missed get no sample in that frame.
+- A beat with ``in_frame = 1`` goes to the lowest active channel. If an
+  active channel lies above the channel of the previous kept beat, by the
+  ``ACTIVE`` bits of the new beat's cycle, ``ERROR.SHORT_FRAME`` is set, and
+  the channels it missed get no sample in that frame. So a whole frame
+  followed by the activation of a higher channel sets it, and a frame beat
+  that finds no active channel does not.
 - A beat with ``in_frame = 0`` goes to the next active channel above the
   previous beat's channel.
 - A beat that gets no channel is accepted and dropped, and
@@ -106,11 +109,15 @@ and 9, and a fourth beat with ``in_frame = 0`` is dropped with
 ``LONG_FRAME``. A new frame after only two beats sets ``SHORT_FRAME``, and
 channel 9 gets no sample in the cut frame.
 
+``LONG_FRAME`` and ``SHORT_FRAME`` are set on the edge after the one that
+accepts the beat.
+
 Passes and egress order
 =======================
 
 A pass takes up to L samples from the head of the ingress queue, in order.
-It ends with a sample that has the last bit, and stops before a sample whose
+Sample j leaves the ingress queue, freeing its entry, on the edge three cycles
+before lane j reaches step 0. It ends with a sample that has the last bit, and stops before a sample whose
 channel is already in the pass. A pass starts when all of these hold:
 
 1. ``CTRL.RUN`` is 1.
@@ -128,8 +135,15 @@ could neither take the beat nor start. The remainder of a short frame that is
 the last one sent still waits in the queue, until the first beat of the next
 frame arrives.
 
+Lane 0 reaches step 0, the start of the pass, seven cycles after the edge that
+accepts the beat that completes it (rule 3, whichever of its three cases),
+five cycles after the edge that takes the egress beat that frees the entries
+it waits for (rule 4), five cycles after the edge on which the core performs
+the write that sets ``RUN`` (rule 1), and exactly T cycles after the previous
+start when rule 2 holds last.
+
 Sample j of a pass runs on lane j. The channel table entry of its channel is
-read as the pass is handed to the lanes, within L + 2 cycles of its start, so
+read on the edge two cycles before lane j reaches step 0, so
 ``ROOT_BLOCK``, ``ADAPTOR_SET``, ``NL_MASK``, the pairing bits and the probe
 selects are those in force then. A queued sample
 runs even if its channel has been deactivated since it was accepted.
@@ -178,6 +192,10 @@ latency (figure ``bench_latency_cycles`` of
 ``signoff run signoff/wdf_engine.toml --only lock,design,bench``, 972 in the
 sign-off run ``signoff-coefficients``).
 
+While ``out_ready`` is high, a beat that was written into the queue at least
+two cycles earlier is offered on the edge that takes the beat before it, so
+queued beats leave back to back.
+
 With every pass full, the engine needs T/L cycles per sample, 322.7 at L = 3.
 A frame of 64 channels takes ``ceil(64/3) = 22`` passes, 21,296 core cycles,
 so 64 channels run at frame rates up to about 49.3 kHz. The specified
@@ -196,13 +214,17 @@ registers and memories live, so every access takes several ``apb_clk``
 cycles with ``apb_pready`` low. An access ends with ``apb_pslverr = 1``, and
 without effect, when its address is unaligned or unmapped, or when the APB
 half sees the core in reset before the access starts. An access in progress
-when the core is reset also ends with ``apb_pslverr = 1`` (see `Resets`_ for
-a write that may have reached a memory). With ``apb_pslverr = 1`` the read data has no
+when the core is reset ends with ``apb_pslverr = 1``, except one that the core
+half had already performed, which may also end normally. A read that ends
+normally returns the word read before the reset (see `Resets`_ for a write
+that may have reached a memory). With ``apb_pslverr = 1`` the read data has no
 meaning. A write to a read-only register is ignored without error. Unused
 register bits read as 0 and ignore writes. ``apb_prdata`` and ``apb_pslverr``
 change only on the edge that raises ``apb_pready``, and hold their values
-until the next access ends. An APB reset clears ``apb_pslverr`` and leaves
-``apb_prdata`` as it was.
+until the next access ends, except that an APB reset asserted in the cycle
+before the edge that would raise ``apb_pready`` may change ``apb_prdata``. An
+APB reset clears ``apb_pslverr`` and otherwise leaves ``apb_prdata`` as it
+was.
 
 Access time
 -----------

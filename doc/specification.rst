@@ -533,7 +533,9 @@ Update check
 VUP applies ``v = v - dv`` only when ``dv`` is finite and ``|dv| < 2^64``,
 that is with an exponent field below 191. Otherwise the port keeps its
 voltage, the iteration cannot converge, and the sample's non-convergence flag
-is set. A NaN voltage in the warm-start row shows this case. ALIGN evaluates
+is set. VUP checks the update of every port, so a suppressed update on a
+linear port also prevents convergence and sets the flag. A NaN voltage in the
+warm-start row shows this case. ALIGN evaluates
 a NaN voltage as 0 V, but ``F`` and ``dv`` become NaN, so every update is
 suppressed, the flag is set in every sample, and the NaN stays in the
 warm-start row until the host rewrites it.
@@ -543,7 +545,9 @@ Convergence
 
 An iteration converges when no update was suppressed and ``|dv| <= |TOL|`` on
 every nonlinear port. The comparison uses magnitudes with subnormals as zero,
-so the sign of ``TOL`` is ignored, and a NaN ``dv`` never passes. The update of
+so the sign of ``TOL`` is ignored, and a NaN ``dv`` never passes. It compares
+bits 30:0 of ``dv`` and ``TOL`` as unsigned integers, as the pivot search
+does, so a NaN ``TOL`` passes every ``dv`` that is not a NaN. The update of
 the converging iteration is still applied. ITER then masks every Newton op
 (ALIGN to ITER in the op table) for the rest of the program, so the register
 file keeps its converged values while the lane's datapath is gated. With the
@@ -638,8 +642,10 @@ parallel one ``gamma = G_e / (G_e + G_c)``, where ``e`` is the element port and
 series adaptor and ``a_c + gamma (a_e - a_c)`` for a parallel one, which is
 what UP1 and UP2 compute. A leaf uses ``gamma = 1``, which makes its child
 port a short circuit (series) or an open circuit (parallel), and the slots
-below it stay empty. The slots of a nonlinear root port are not used, because
-the root takes that port's wave from the device.
+below it stay empty. The slots of a nonlinear root port do not affect the
+root, which takes that port's wave from the device, but the sweeps run on them
+as on any slot, and the down-sweep takes ``b[p]`` as the wave arriving at
+level 0.
 
 For example, an RC low-pass on root port 4 uses slot 4 as a series adaptor
 with the source e0 (nibble ``0x3`` in bits 19:16 of warm word 4) and slot 12
