@@ -52,7 +52,8 @@ if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; 
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | sed 's/^/equivalence: reference finding: /'
 fi
 
-cp "$netlist" "$work/in/net.v"
+# registers that an ECO kept under the names of an earlier synthesis take the current names
+python3 tests/equivalence/register_names.py "$netlist" "$(dirname "$stages")/$top.v" "$work/in/net.v"
 cp -al "$stages" "$work/in/stages" 2>/dev/null || cp -r "$stages" "$work/in/stages"
 
 liberty_list=$(printf "'%s', " "${liberty[@]}")

@@ -20,7 +20,7 @@ if [[ -n "$patch_file" ]]; then
   patch -s -p1 -d "$work/copy" < "$patch_file"
   design=("${design[@]/#/$work/copy/}")
 fi
-printf '%s\n' "${design[@]}" tb/models/*.sv "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+printf '%s\n' "${design[@]}" tb/models/*.sv "$kit"/asap7sc7p5t_{SEQ_RVT_TT_220101,AO_RVT_TT_201020,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020}.v \
   tests/fourstate/wdf_engine_fourstate_tb.sv > "$work/files.f"
 
 set +e
