@@ -54,7 +54,7 @@ if [[ -f design.json ]]; then
     fi
   done
 fi
-models=("$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+models=("$kit"/stdcell/asap7sc7p5t_{SEQ_RVT_TT_220101,AO_RVT_TT_201020,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020}.v)
 
 # build
 start=$(date +%s.%N)

@@ -142,6 +142,14 @@ module wdf_engine_fourstate_tb;
     end
   endtask
 
+  // From release 1.2 the core takes core_rst_n on its second or third core_clk edge and runs from
+  // its unknown start state until then, so the design's assertions start once it is in reset.
+  initial begin
+    $assertoff(0, dut);
+    repeat (4) @(posedge core_clk);
+    $asserton(0, dut);
+  end
+
   initial begin
     #(WATCHDOG_NS);
     $error("watchdog: the run did not end within %0.0f ns", WATCHDOG_NS);
