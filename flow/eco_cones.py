@@ -132,6 +132,10 @@ class Netlist:
     def __init__(self, path, cells):
         self.cells = cells
         self.ports, self.instances, self.aliases = read_netlist(path, cells)
+        self.index()
+
+    def index(self):
+        cells = self.cells
         self.driver = {}
         self.loads = defaultdict(list)
         for port, direction in self.ports.items():
@@ -145,6 +149,12 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
         self.signatures = {}
+
+    # A register that synthesis names after another kind of flop is the layout's register under
+    # the layout's name.
+    def rename(self, names):
+        self.instances = {names.get(name, name): value for name, value in self.instances.items()}
+        self.index()
 
     def is_boundary(self, instance):
         cell = self.instances[instance][0]
@@ -217,6 +227,23 @@ def pattern(name):
     return int.from_bytes(bits, "little") & MASK
 
 
+# one gate that a changed input may take behind its old net, in the order tried
+PATCH_GATES = (
+    ("AND2x2_ASAP7_75t_R", lambda old, other: old & other),
+    ("OR2x2_ASAP7_75t_R", lambda old, other: old | other),
+)
+
+
+def patch_name(key):
+    return "patch_" + re.sub(r"[^A-Za-z0-9_]", "_", f"{key[0]}_{key[1]}")
+
+
+# the level at which an asynchronous set or reset pin of a flop is inactive, and the scan pins,
+# which the layout's chains keep
+INACTIVE_LEVEL = {"SETN": 1, "RESETN": 1}
+SCAN_PINS = {"SE", "SI"}
+
+
 def is_macro(cell):
     return cell.startswith("fake")
 
@@ -233,19 +260,48 @@ def main():
     layout = Netlist(layout_path, cells)
     new = Netlist(new_path, cells)
 
-    layout_endpoints = layout.endpoints()
-    new_endpoints = {key: net for key, net in new.endpoints().items()
-                     if not (key[0] == "port" and LAYOUT_ONLY_PORTS.match(key[1]))}
+    # Registers that synthesis names after another kind of flop keep the layout's cell and name.
+    # Their set and reset pins that the new flop lacks are tied to their inactive level.
+    def stem(name):
+        return name.split("$")[0]
+
     missing = sorted(name for name in layout.instances if layout.is_boundary(name)
                      and name not in new.instances and not LAYOUT_ONLY_CELLS.match(name))
+    new_only = defaultdict(list)
+    for name in new.instances:
+        if new.is_boundary(name) and name not in layout.instances:
+            new_only[stem(name)].append(name)
+    renamed = {}
+    for name in missing:
+        candidates = new_only.get(stem(name), [])
+        if len(candidates) == 1 and cells[new.instances[candidates[0]][0]]["state"]:
+            renamed[candidates[0]] = name
+    new.rename(renamed)
+    missing = [name for name in missing if name not in renamed.values()]
     if missing:
         raise SystemExit("registers or macros that the new netlist drops: " + ", ".join(missing[:20]))
     added = sorted(name for name in new.instances if new.is_boundary(name) and name not in layout.instances)
+
+    layout_endpoints = layout.endpoints()
+    new_endpoints = {key: net for key, net in new.endpoints().items()
+                     if not (key[0] == "port" and LAYOUT_ONLY_PORTS.match(key[1]))}
+    tied = {}
+    for name in sorted(renamed.values()):
+        layout_cell, layout_pins = layout.instances[name]
+        new_cell, new_pins = new.instances[name]
+        for pin in sorted(layout_pins):
+            if base_pin(pin) in cells[layout_cell]["out"] or pin in new_pins or pin in SCAN_PINS:
+                continue
+            if pin not in INACTIVE_LEVEL:
+                raise SystemExit(f"{name}: the layout's {layout_cell} has pin {pin}, which the new {new_cell} lacks")
+            tied[(name, pin)] = INACTIVE_LEVEL[pin]
 
     changed = []
     for key, net in sorted(new_endpoints.items()):
         if key not in layout_endpoints or layout.value(layout_endpoints[key]) != new.value(net):
             changed.append(key)
+    tied_changed = [key for key, level in sorted(tied.items())
+                    if layout.value(layout_endpoints[key]) != (MASK if level else 0)]
 
     # Nets of the layout by their values, driven by logic; where several share one, the net of
     # a cell other than a buffer comes first, then the smallest name.
@@ -262,10 +318,63 @@ def main():
             if value not in known or rank < known[value]:
                 known[value] = rank
 
-    # Cones of the changed endpoints, from each endpoint back to the boundary or a known net
+    # A cell that the RTL instantiates and the layout lacks takes over the layout's net of the same
+    # value at the root of its tree, whose old driver goes: a change of structure that the
+    # function does not show.
+    redrives = {}
+    for name in sorted(new.instances):
+        cell, pins = new.instances[name]
+        if new.is_boundary(name) or name in layout.instances or "." not in name:
+            continue
+        for pin, net in sorted(pins.items()):
+            if base_pin(pin) not in cells[cell]["out"]:
+                continue
+            value = new.value(net)
+            roots = [layout_net for layout_net, driver in layout.driver.items()
+                     if driver[0] == "inst" and not layout.is_boundary(driver[1])
+                     and layout.value(layout_net) == value
+                     and not any(layout.value(input_net) in (value, MASK ^ value)
+                                 for input_pin, input_net in layout.instances[driver[1]][1].items()
+                                 if base_pin(input_pin) not in cells[layout.instances[driver[1]][0]]["out"])]
+            if len(roots) > 1:
+                raise SystemExit(f"{name}: {len(roots)} nets of the layout have its value at their root")
+            if roots:
+                driver = layout.driver[roots[0]]
+                redrives[net] = (driver[1], driver[2])
+
+    # A changed register input whose new value is its old net ANDed or ORed with a net that the
+    # layout already has takes one gate behind its old net instead of a copied cone.
+    def layout_key(net):
+        driver = layout.driver.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return ["port", driver[1]]
+        return ["at", driver[1], driver[2]]
+
+    patches = {}
+    for key in changed:
+        if key[0] == "port" or key[0] in added or key not in layout_endpoints:
+            continue
+        old_net = layout_endpoints[key]
+        old_key = layout_key(old_net)
+        if old_key is None:
+            continue
+        old = layout.value(old_net)
+        want = new.value(new_endpoints[key])
+        for cell, combine in PATCH_GATES:
+            matches = [rank for value, rank in known.items() if combine(old, value) == want]
+            if matches:
+                other = min(matches)
+                patches[key] = (cell, old_key, ["at", other[1], other[2]])
+                break
+
+    # Cones of the other changed endpoints, from each endpoint back to the boundary or a known net
     cone = set()
     reused = {}
-    stack = [new_endpoints[key] for key in changed]
+    stack = [new_endpoints[key] for key in changed if key not in patches]
+    for net in redrives:
+        stack.append(net)
     seen = set()
     while stack:
         net = stack.pop()
@@ -279,7 +388,7 @@ def main():
         if new.is_boundary(instance):
             continue
         value = new.value(net)
-        if value in known and net not in new_endpoints.values():
+        if value in known and net not in new_endpoints.values() and net not in redrives:
             reused[net] = known[value]
             continue
         cone.add(instance)
@@ -310,10 +419,14 @@ def main():
             connections = []
             for pin, net in sorted(pins.items()):
                 if base_pin(pin) in cells[cell]["out"]:
-                    connections.append([pin, ["new", net]])
+                    connections.append([pin, ["drives", *redrives[net]] if net in redrives else ["new", net]])
                 else:
                     connections.append([pin, net_key(net)])
             out.write("    {" + tcl_list([instance, cell, connections]) + "}\n")
+        for key, (cell, old_key, other_key) in sorted(patches.items()):
+            name = patch_name(key)
+            connections = [["A", old_key], ["B", other_key], ["Y", ["new", name + "_out"]]]
+            out.write("    {" + tcl_list([name, cell, connections]) + "}\n")
         out.write("}\n")
         out.write("set eco_registers {\n")
         for instance in added:
@@ -330,7 +443,8 @@ def main():
         for key in changed:
             if key[0] == "port" or key[0] in added:
                 continue
-            out.write("    {" + tcl_list([key[0], key[1], net_key(new_endpoints[key])]) + "}\n")
+            target = ["new", patch_name(key) + "_out"] if key in patches else net_key(new_endpoints[key])
+            out.write("    {" + tcl_list([key[0], key[1], target]) + "}\n")
         out.write("}\n")
         # registers of the layout that the new netlist clocks from the net of each new register
         out.write("set eco_clock_peers {\n")
@@ -341,6 +455,16 @@ def main():
                            and cells[new.instances[name][0]]["state"] and not new.instances[name][0].startswith("ICG"))
             out.write("    {" + tcl_list([instance, peers]) + "}\n")
         out.write("}\n")
+        # outputs of the layout whose nets copied cells take over
+        out.write("set eco_redrives {\n")
+        for net, (instance, pin) in sorted(redrives.items()):
+            out.write("    {" + tcl_list([instance, pin]) + "}\n")
+        out.write("}\n")
+        # pins of renamed registers that go to a constant level
+        out.write("set eco_tied {\n")
+        for key in tied_changed:
+            out.write("    {" + tcl_list([key[0], key[1], tied[key]]) + "}\n")
+        out.write("}\n")
         ports = [key[1] for key in changed if key[0] == "port"]
         out.write("set eco_ports {" + tcl_list([[port, net_key(port)] for port in ports]) + "}\n")
 
@@ -348,14 +472,26 @@ def main():
         report.write(f"cells {len(layout.instances)} in the layout's netlist, {len(new.instances)} in the new one\n")
         report.write(f"endpoints changed {len(changed)}\n")
         report.write(f"registers added {len(added)}\n")
+        report.write(f"registers of another kind {len(renamed)}\n")
+        report.write(f"pins tied {len(tied_changed)}\n")
         report.write(f"cells copied {len(cone)}\n")
+        report.write(f"gates behind an old net {len(patches)}\n")
+        report.write(f"nets taken over {len(redrives)}\n")
         report.write(f"nets of the layout used as they stand {len(reused)}\n")
         for key in changed:
             report.write(f"changed {key[0]} {key[1]}\n")
         for instance in added:
             report.write(f"added {instance}\n")
+        for instance, name in sorted(renamed.items()):
+            report.write(f"kind {name} is {instance} {new.instances[name][0]} in the new netlist\n")
+        for key in tied_changed:
+            report.write(f"tied {key[0]} {key[1]} {tied[key]}\n")
+        for net, (instance, pin) in sorted(redrives.items()):
+            report.write(f"taken over {instance} {pin} by {new.driver[net][1]}\n")
         for instance in sorted(cone):
             report.write(f"copied {instance} {new.instances[instance][0]}\n")
+        for key, (cell, old_key, other_key) in sorted(patches.items()):
+            report.write(f"gate {key[0]} {key[1]} {cell} of {' '.join(old_key)} and {' '.join(other_key)}\n")
 
 
 def tcl_word(text):

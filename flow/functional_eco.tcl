@@ -11,7 +11,7 @@ read_db $start_dir/final/$design_top.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_constraints
-read_spef $start_dir/5_3_eco.spef
+read_spef $start_dir/$::env(ECO_START_SPEF)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -69,6 +69,9 @@ proc find_pin {inst pin} {
 proc key_net {key} {
     set block [ord::get_db_block]
     switch [lindex $key 0] {
+        drives {
+            return [dict get $::redriven [lrange $key 1 2]]
+        }
         new {
             set name "$::eco_prefix[regsub -all {[^A-Za-z0-9_]} [lindex $key 1] _]"
             set net [$block findNet $name]
@@ -118,6 +121,18 @@ proc note_orphan {net} {
     if {$net ne "NULL"} {
         lappend ::orphaned [$net getName]
     }
+}
+
+# Nets that copied cells take over: their old drivers let go of them here and go in the sweep.
+set redriven {}
+set released {}
+foreach redrive $eco_redrives {
+    lassign $redrive name pin
+    set inst [find_inst $name]
+    set term [find_pin $inst $pin]
+    dict set redriven [list $name $pin] [$term getNet]
+    $term disconnect
+    lappend released $inst
 }
 
 # new registers: the scan twin of the synthesized flop, under its own name
@@ -171,6 +186,21 @@ foreach endpoint $eco_endpoints {
     $term connect $new_net
     incr reconnected
 }
+# pins of registers whose new kind of flop lacks them, each tied inactive by a tie cell of its own
+foreach tie $eco_tied {
+    lassign $tie name pin level
+    set term [find_pin [find_inst $name] $pin]
+    set tie_name "$eco_prefix[regsub -all {[^A-Za-z0-9_]} tie_${name}_$pin _]"
+    set master [$db findMaster [expr {$level ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
+    set inst [odb::dbInst_create $block $master $tie_name]
+    set net [odb::dbNet_create $block ${tie_name}_level]
+    [find_pin $inst [expr {$level ? "H" : "L"}]] connect $net
+    note_orphan [$term getNet]
+    $term disconnect
+    $term connect $net
+    lappend added_cells $inst
+    incr reconnected
+}
 if {[llength $eco_ports]} {
     error "the change reaches output ports [lmap port $eco_ports { lindex $port 0 }], which this stage does not rewire"
 }
@@ -192,8 +222,49 @@ proc drives_nothing {inst} {
     }
     return 1
 }
+
+# A swept cell goes with the nets that only it drove; its input nets are returned for the sweep.
+proc remove_cell {driver} {
+    set inputs {}
+    foreach term [$driver getITerms] {
+        set input [$term getNet]
+        if {[$term isInputSignal] && $input ne "NULL"} {
+            lappend inputs [$input getName]
+        }
+    }
+    lappend ::removed [$driver getName]
+    set outputs {}
+    foreach term [$driver getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend outputs [$term getNet]
+        }
+    }
+    # A port's net is held by keep_port_buffers; it stays held once the cell that reads it goes.
+    set held {}
+    foreach term [$driver getITerms] {
+        set input [$term getNet]
+        if {$input ne "NULL" && [$input isDoNotTouch]} {
+            $input setDoNotTouch 0
+            lappend held $input
+        }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $held {
+        $input setDoNotTouch 1
+    }
+    foreach output $outputs {
+        if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+    return $inputs
+}
+
 set removed {}
 set work [lsort -unique $orphaned]
+foreach inst $released {
+    set work [concat $work [remove_cell $inst]]
+}
 while {[llength $work]} {
     set net [$block findNet [lindex $work end]]
     set work [lrange $work 0 end-1]
@@ -208,25 +279,7 @@ while {[llength $work]} {
         }
     }
     if {$loads > 0 || $driver eq "" || ![is_logic $driver] || ![drives_nothing $driver]} continue
-    foreach term [$driver getITerms] {
-        set input [$term getNet]
-        if {[$term isInputSignal] && $input ne "NULL"} {
-            lappend work [$input getName]
-        }
-    }
-    lappend removed [$driver getName]
-    set outputs {}
-    foreach term [$driver getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-            lappend outputs [$term getNet]
-        }
-    }
-    odb::dbInst_destroy $driver
-    foreach output $outputs {
-        if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-            odb::dbNet_destroy $output
-        }
-    }
+    set work [concat $work [remove_cell $driver]]
 }
 
 # First places: each new cell at the mean of the pins that it joins, repeated so that cells
@@ -500,7 +553,7 @@ if {[worst_slack -max] < $eco_setup_margin / 2 || [worst_slack -min] < 0} {
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
-save_checkpoint 6_1_functional_eco
+save_checkpoint $::env(ROUTED_STAGE)
 
 # What the ECO did, against the start: cells added, removed, resized and moved, nets rerouted
 set cells_after {}
@@ -566,7 +619,7 @@ puts $frozen "except = \[[join $names {, }]\]"
 close $frozen
 
 # timing on extracted wires
-extract_wires 6_1_functional_eco
+extract_wires $::env(ROUTED_STAGE)
 report_clock_tree $report_dir/functional_eco_tree.txt
 report_stage $report_dir/functional_eco_timing.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report_dir/functional_eco_timing.txt
