@@ -13,14 +13,17 @@ SIGNOFF_CONFIG := signoff/wdf_engine.toml
 SIGNOFF_ONLY ?= lock,design,bench
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)
 
-# Checks of every landing, as CI runs them, on release 1.0 and on the ECO of release 1.1. The groups run in order. In a group, the lanes
-# (split by commas) run side by side, and the steps of a lane (joined by +) one after another.
+# Checks of every landing, as CI runs them: release 1.2's sources, bench, mutants and ECO layout
+# with its routed checks, and the layouts of releases 1.0 and 1.1 that it starts from. The groups
+# run in order. In a group, the lanes (split by commas) run side by side, and the steps of a lane
+# (joined by +) one after another.
 # The first lane of a group takes THREADS and the others CHECK_SIDE_THREADS. Every step runs,
 # with its output in a log of its own that is printed when its group ends, and the target
 # fails at the end if any step failed.
-CHECK_PLAN := place,model-tests+signoff-sources+eco-model-tests+eco-signoff-sources \
-	layout,check-floorplan+early,eco-mutants \
-	routed,targets+equivalence+fourstate+scan-shift+mutants,release-def+eco-routed+eco-equivalence
+CHECK_PLAN := place,model-tests+eco2-model-tests+eco2-signoff-sources \
+	layout,check-floorplan+early,eco2-mutants \
+	eco2-gds,routed+release-def \
+	eco2-routed+eco-def,eco2-equivalence+eco2-make-targets,eco2-make-fourstate+eco2-make-scan-shift
 CHECK_SIDE_THREADS := 4
 CHECK_LOGS := $(BUILD)/reports/check
 
@@ -58,19 +61,20 @@ layout: gds $(BUILD)/$(ROUTED_STAGE).v $(BUILD)/$(ROUTED_STAGE)_functional.v
 # The whole sign-off of a build from a clean checkout: the flow to GDS and the hand-off views,
 # the sign-off command with every check, and the project's own scripts for the targets that
 # the command does not measure. Every step runs; only SIGNOFF PASS passes the command's step.
-# make signoff runs them on release 1.0 and then on the ECO of release 1.1.
+# make signoff builds the layouts of releases 1.0 and 1.1, holds their DEFs to their run
+# records, and runs the steps on the ECO of release 1.2.
 SIGNOFF_STEPS := gds views signoff-run check-views targets power-ratios equivalence scan-shift fourstate
 
 .PHONY: signoff-steps
 
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory release-def || failed="$$failed release-def"; \
-	$(MAKE) --no-print-directory signoff-steps || failed="$$failed release-1.0"; \
-	$(MAKE) --no-print-directory eco-sources && $(ECO_MAKE) signoff-steps || failed="$$failed release-1.1"; \
-	$(MAKE) --no-print-directory eco-lef-pins || failed="$$failed eco-lef-pins"; \
+	$(MAKE) --no-print-directory release-def || failed="$$failed release-1.0-def"; \
+	$(MAKE) --no-print-directory eco-def || failed="$$failed release-1.1-def"; \
+	$(MAKE) --no-print-directory eco2-signoff || failed="$$failed release-1.2"; \
+	$(MAKE) --no-print-directory views eco2-lef-pins || failed="$$failed lef-pins"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: release 1.0 and release 1.1 passed every step"
+	echo "signoff: release 1.2 passed every step"
 
 signoff-steps:
 	@mkdir -p $(BUILD)/reports
@@ -125,7 +129,7 @@ release: gds
 
 # the checks shown failing on broken copies, outside CI
 check-faults: fourstate-faults scan-shift-faults equivalence-faults targets-faults power-ratios-faults isolation-faults check-views-faults \
-	release-def-faults eco-equivalence-faults eco-lef-pins-faults
+	release-def-faults eco-equivalence-faults eco-lef-pins-faults eco2-equivalence-faults eco2-lef-pins-faults
 
 model-tests:
 	python3 -m pytest -q tests/model

@@ -53,12 +53,16 @@ from = ["u_core_reset_sync.second_stage", "u_apb_reset_sync.second_stage"]
 reason = "a domain's reset reaches the other domain only through a two-flop synchronizer of that domain"
 
 # The synchronizer's second stage is set at once when its port reset falls, so the assertion
-# reaches the synchronous resets and the handshake outputs' clears without a clock edge. Release
-# comes from the second stage on a clock edge. A flop that misses the first edge after assertion
-# takes the reset on a later one, since the reset is held for at least 100 ns.
+# reaches the synchronous resets, the clock gates that open for them and the handshake outputs'
+# clears without a clock edge. Release comes from the second stage on a clock edge. A flop that
+# misses the first edge after assertion takes the reset on a later one, since the reset is held
+# for at least 100 ns. The entry names registers and clock gates only: the bank macros' chip
+# enables, which the reset also reaches, keep rows through the reset and are left unlisted.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
+to = ["g_lane*", "u_regs.*", "u_ingress.*", "u_egress.*", "u_sequencer.*", "u_scheduler.*",
+      "u_memory_access.*", "u_apb_bridge.*", "u_*_bank*.apb_state*", "u_*_bank*.bank_slot*.read_issued"]
 reason = "asynchronous assertion through the synchronizer's set, synchronous release"
 
 # APB bridge handshake
