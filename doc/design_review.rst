@@ -15,7 +15,7 @@ freeze. Rows 34 to 39 come from the closure of the block for hand-off: the
 clock tree's margin, the global routes and four gaps in the bench. Rows 40
 to 45 come from the review of the release 1.1 change (the egress guard,
 ``ERROR.NONFINITE`` and ``REVISION``), which worked concrete cases through
-the change's plan. A row marked open has no fix in the design yet, and a
+the change's plan. Row 46 is the core reset case that release 1.2 fixes. A row marked open has no fix in the design yet, and a
 row of severity none records what was checked in a change without a fault.
 The fixes are described in the document *Hasparren-WDF engine
 specification*.
@@ -584,3 +584,31 @@ all run in ``test=circuits``.
      - ``test=edges`` and ``test=frames`` (``REVISION`` and ``0x001C``),
        ``test=resets`` (core resets in mid-traffic), every bench run (each beat
        against the model), sign-off's timing check on the release 1.1 layout
+   * - 46
+     - Channels, tables and root blocks are loaded, ``RUN`` is set and a frame
+       is sent. During the pass the lanes read the coefficient and table
+       banks on most even steps. ``core_rst_n`` falls within 50 ps of a
+       ``core_clk`` edge at which a lane reads coefficient bank 1. The core
+       reset synchronizer is set at once, and the bank group's
+       ``macro_enable = !reset && (...)`` takes that macro's ``ce_in`` low
+       inside its setup and hold window (50 ps each in the macros' Liberty).
+       The row, or the whole macro, is then undefined. The engine never
+       rewrites coefficient or table rows, so every channel that uses them
+       gives wrong probes until the host reloads them, with no flag. A reset
+       in traffic meets such a window about once in ten. The RTL's macro
+       models had no timing checks, timing analysis bounded the port only by
+       its maximum delay, and the crossing check took the path under the
+       reset ports' ``other`` entry.
+     - serious
+     - Fixed in release 1.2. The core reset asserts on ``core_clk`` edges
+       through a two-flop synchronizer, and the port clears only
+       ``in_ready`` and ``out_valid`` at once, so every register and macro
+       pin of the core changes on a clock edge. The ``other`` entry of the
+       reset ports names registers and clock gates only, so the crossing
+       check now fails releases 1.0 and 1.1 on the 13 bank chip enables and
+       passes release 1.2. Releases 1.0 and 1.1 keep the fault; a host that
+       reloads the coefficient and table memories after a core reset in
+       traffic avoids it.
+     - ``test=resets`` (six core resets at random phases while passes run,
+       with the bank models' check that their pins change only on a clock
+       edge, and sampled rows read back), sign-off's crossing check

@@ -9,14 +9,22 @@ what the chip needs for that. The ports and registers are given in the
 document *Hasparren-WDF engine interface*, and the design in the
 *Hasparren-WDF engine specification*.
 
-These notes describe release 1.1, the functional ECO on the routed layout of
-release 1.0 (run ``functional-eco``), whose views the chip takes. Every
-figure names the run that it comes from. ``signoff-eco1`` is the whole
-sign-off run on that layout. The views, their check, the clock targets and
-the power figures were taken by the project's own make targets on the same
-layout, and they carry the layout's run name. Release 1.0's figures (runs
-``clock-macro-feed`` and ``signoff-closure``) are in the README beside those
-of release 1.1.
+These notes describe release 1.2, the functional ECO on the routed layout of
+release 1.1 (run ``reset-eco``), whose views the chip takes. Every figure
+names the run that it comes from. ``signoff-eco2`` is the whole sign-off run
+on that layout. The views, their check, the clock targets and the power
+figures were taken by the project's own make targets on the same layout, and
+they carry the layout's run name.
+
+Release 1.2
+===========
+
+Release 1.2 takes a core reset through a synchronizer of ``core_clk``, so the
+bank macros keep their contents through a reset at any moment (section
+`Resets`_). It was made on release 1.1's routed layout, with 11 cells added
+and 5 removed, so the chip takes the same views anew as for release 1.1
+below, and the LEF keeps the outline and pins (``make eco2-lef-pins``). The
+scan chains are as in release 1.1. ``REVISION`` reads 1, as in release 1.1.
 
 Release 1.1
 ===========
@@ -235,11 +243,16 @@ Full load, macros included (estimate)       100.1 mW        ``signoff-eco1``
 Resets
 ======
 
-``core_rst_n`` and ``apb_rst_n`` may be asserted at any time, independently
-of the clocks. Each must stay low for at least 100 ns, which is 105
-``core_clk`` and 10 ``apb_clk`` cycles. Each is released through a
-synchronizer of its own clock, so the chip needs no reset sequencing between
-them. The interface document (section *Resets*) gives the whole behaviour,
+``core_rst_n`` and ``apb_rst_n`` may be asserted at any time, in any phase of
+the clocks. Each must stay low for at least 100 ns, which is 105 ``core_clk``
+and 10 ``apb_clk`` cycles, with both clocks running. The core takes
+``core_rst_n`` through a synchronizer of ``core_clk`` on assertion and on
+release, and ``apb_rst_n`` is released through a synchronizer of ``apb_clk``,
+so the chip needs no reset sequencing between them. In releases 1.0 and 1.1
+the core took ``core_rst_n`` at once, and a bank macro in use could lose its
+row (document *Hasparren-WDF engine specification*, section *Release 1.2*).
+On those releases the host reloads the coefficient and table memories after
+a core reset that came during traffic. The interface document (section *Resets*) gives the whole behaviour,
 and the testbench's run ``test=resets`` tests each reset alone in
 mid-traffic, both together and an access in the first cycle after each
 (``signoff-eco1``). An APB access just after a reset waits up to 7
@@ -248,10 +261,11 @@ mid-traffic, both together and an access in the first cycle after each
 =====================  =====================================================
 Reset alone            Effect
 =====================  =====================================================
-``core_rst_n``         ``in_ready`` and ``out_valid`` fall at once. The core
-                       domain, its queues and its passes return to reset,
-                       and the memories keep their contents. APB transfers
-                       end with ``apb_pslverr`` while the core is in reset.
+``core_rst_n``         ``in_ready`` and ``out_valid`` fall at once. On the
+                       second or third ``core_clk`` edge the core domain, its
+                       queues and its passes return to reset, and the
+                       memories keep their contents. APB transfers end with
+                       ``apb_pslverr`` while the core is in reset.
 ``apb_rst_n``          ``apb_pready`` falls at once and the APB half returns
                        to reset. The core drops an access not yet performed,
                        and passes and queues go on undisturbed.

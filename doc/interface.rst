@@ -78,7 +78,8 @@ A beat transfers on a rising ``core_clk`` edge with ``in_valid`` and
 excitation e0 and ``in_data[63:32]`` the excitation e1, both IEEE binary32.
 ``in_frame`` is 1 on the first beat of a frame. The source sends the samples
 of the active channels of a frame in channel order. ``in_ready`` is low while
-the 128-entry ingress queue is full and while the core is in reset.
+the 128-entry ingress queue is full, and from the assertion of ``core_rst_n``
+until the core has left reset.
 
 Channel assignment
 ------------------
@@ -335,15 +336,20 @@ of every channel.
 Release identification
 ----------------------
 
-``ID`` is the same in both releases. Software tells them apart by ``REVISION``,
-which reads 1 in release 1.1 and ends with ``apb_pslverr`` in release 1.0. An
+``ID`` is the same in every release. Software tells release 1.0 from the
+later ones by ``REVISION``, which reads 1 in releases 1.1 and 1.2 and ends
+with ``apb_pslverr`` in release 1.0. Release 1.2 changes no register or
+timing that software sees, only what a core reset does to the memories
+(section `Resets`_), so ``REVISION`` does not tell it from release 1.1. A host
+that reloads the coefficient and table memories after a core reset that came
+during traffic works with every release. An
 error from ``REVISION`` alone proves nothing, because every access also ends
 with ``apb_pslverr`` while the core is in reset, and one that starts less
 than four ``apb_clk`` cycles after the reset ends may do so too (section
 `Resets`_). A successful ``ID`` read beforehand is not enough either. If
 another agent pulses ``core_rst_n`` between the two reads, a ``REVISION`` read
 that starts two cycles after the release can end with ``apb_pslverr`` on
-release 1.1. Software therefore brackets the reads with a marker in a register
+a later release. Software therefore brackets the reads with a marker in a register
 that a core reset clears:
 
 1. Write a marker to ``CHAN_c`` of a channel that is not active and has no
@@ -353,8 +359,8 @@ that a core reset clears:
 3. Read ``REVISION``.
 4. Read ``CHAN_c`` back.
 
-If the ``REVISION`` read ends without error, the block is release 1.1 and the
-read data give the revision. Release 1.0 is concluded only when the
+If the ``REVISION`` read ends without error, the block is release 1.1 or 1.2
+and the read data give the revision. Release 1.0 is concluded only when the
 ``REVISION`` read ends with ``apb_pslverr``, the other three accesses end
 without error and the marker reads back unchanged. In every other case a core
 reset has come between the accesses, and software repeats the procedure.
@@ -471,15 +477,19 @@ Requests that meet
 Resets
 ======
 
-``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
-through a two-flop synchronizer in their own domain. Each reaches the other
-domain only through a two-flop synchronizer there, on assertion and on
-release. Each reset must be held low for at least 100 ns, which is 10
-``apb_clk`` cycles and 105 ``core_clk`` cycles. That covers the up to three
-``apb_clk`` cycles in which the APB half learns of a core reset, one more to
-end a pending transfer, and the overlap in which both halves clear their
-handshake when both resets are asserted together. No port accepts a transfer
-while the logic behind it is in reset.
+``apb_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer of ``apb_clk``. ``core_rst_n`` clears ``in_ready`` and
+``out_valid`` at once, and the rest of the core domain takes it through a
+two-flop synchronizer of ``core_clk``, on assertion and on release, so every
+register and memory pin of the core domain changes on a ``core_clk`` edge.
+Each reset reaches the other domain only through a two-flop synchronizer
+there, on assertion and on release. Each reset must be held low for at least
+100 ns, which is 10 ``apb_clk`` cycles and 105 ``core_clk`` cycles, with both
+clocks running. That covers the up to three ``core_clk`` cycles in which the
+core takes its reset, the up to three ``apb_clk`` cycles in which the APB half
+then learns of it, one more to end a pending transfer, and the overlap in
+which both halves clear their handshake when both resets are asserted
+together. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -489,15 +499,17 @@ while the logic behind it is in reset.
      - Effect
    * - ``core_rst_n`` alone
      - ``in_ready`` and ``out_valid`` fall at once, before the next clock
-       edge. The whole core domain returns to reset: every register, the
-       channel table, the error and non-convergence flags, both queues with
-       their samples and beats, and the passes in flight. The memories keep
-       their contents, but a channel that was in a pass may have some of its
-       state rows and its warm-start voltages written and others not, and a
-       row being written in the cycle of assertion is undefined. The APB half
-       ends a transfer in progress and every later one with ``apb_pslverr``
-       while it sees the core in reset. A write that ended that way may or may
-       not have reached a memory.
+       edge. On the second or third ``core_clk`` edge after the assertion, as
+       the synchronizer resolves, the rest of the core domain returns to
+       reset: every register, the channel table, the error and
+       non-convergence flags, both queues with their samples and beats, and
+       the passes in flight. Until then passes and register accesses go on.
+       The memories keep their contents, and every row is written whole or
+       not at all, but a channel that was in a pass may have some of its
+       state rows and its warm-start voltages written and others not. The APB
+       half ends a transfer in progress and every later one with
+       ``apb_pslverr`` while it sees the core in reset. A write that ended
+       that way may or may not have reached a memory.
    * - ``apb_rst_n`` alone
      - ``apb_pready`` falls at once and the APB half returns to reset. The
        core half drops an access that it has not yet performed. An access
@@ -515,6 +527,12 @@ empty, it is accepted and dropped with ``LONG_FRAME`` until the host activates
 channels. An APB access whose setup phase starts at least four ``apb_clk``
 cycles after ``core_rst_n`` rises completes normally. An earlier one ends
 either normally or with ``apb_pslverr`` and no effect.
+
+Releases 1.0 and 1.1 set the core's synchronizer at once, so the core
+domain took its reset without a clock edge, and the chip enable of a bank
+macro in use could change inside the macro's setup and hold around a
+``core_clk`` edge. That macro's row, or its whole contents, was then
+undefined.
 
 After ``apb_rst_n`` rises, the APB half leaves reset on the second or third
 ``apb_clk`` edge. An access that starts in the first cycle after the release

@@ -1155,3 +1155,114 @@ The bounds leave about 5% over the trial, so a small change of the repair
 passes and a second copy of a cone fails. The block's targets are those of
 release 1.0, unchanged. The run record *Release 1.1, the functional ECO on
 release 1.0's layout* gives the trial and what failed on the way.
+
+Release 1.2
+===========
+
+Release 1.2 makes a core reset keep the bank macros' setup and hold. In
+releases 1.0 and 1.1 the core reset synchronizer was set at once by
+``core_rst_n``, and every bank group gated its macros' chip enables with that
+reset, so ``ce_in`` of a macro in use could change at any moment, also inside
+the 50 ps of setup or hold around a ``core_clk`` edge that the macros'
+Liberty gives. A reset during traffic met that window on a bank in use about
+once in ten (100 ps of each 952 ps period), and the macro's row, or its whole
+contents, was then undefined, with no flag. The engine never rewrites
+coefficient or table rows, so every channel that used them gave wrong probes
+until the host reloaded them. Release 1.2 is made as a functional ECO on the
+routed layout of release 1.1. The RTL change is ``eco/rtl2.patch``, which make
+applies after ``eco/rtl.patch``.
+
+The reset
+---------
+
+The core's synchronizer now asserts and releases on ``core_clk`` edges. Its
+first stage takes the inverted port and its second stage drives the core
+reset, neither with a set. Every register, clock gate enable and macro pin of
+the core domain therefore changes on a clock edge. A bank macro's chip enable
+falls after the edge that asserts the reset, on which the synchronous resets
+of the lane and APB request registers take effect too, so no request is caught
+half-way. The core enters reset on the second or third edge after
+``core_rst_n`` falls, within 3 ns, far inside the 100 ns that a reset is held,
+and release is as before. ``in_ready`` and ``out_valid`` keep their
+asynchronous clear, now straight from the port, so they still fall before the
+next edge. Their clear releases while the synchronized reset holds them low,
+so a release near a clock edge changes neither. The APB half learns of the
+core reset from the synchronized reset, up to three ``core_clk`` cycles later
+than before.
+
+In ``scan_mode`` the port drives the core reset directly, as before. That
+bypass is built from three of the kit's cells in the synchronizer's wrapper (an
+inverter of ``scan_mode``, a NOR2 that gives ``scan_mode & !core_rst_n``, and
+an AO21 that selects it or the second stage), so that with ``scan_mode`` low
+the port meets a gate whose output is held at 0. Synthesis maps a plain
+multiplexer into one AOI222 with a consensus term, through which the port
+still reaches the whole core reset tree in the netlist's structure, although
+not in its function. The crossing check follows structure, so it would take
+every register and macro pin of the core for a crossing from the port.
+
+The ingress queue's write enable follows ``in_ready``, and the egress queue's
+read enable follows ``out_valid``, so both can still change between clock
+edges when ``core_rst_n`` falls. The reset discards both queues' contents, so
+that is harmless. The APB half is unchanged: ``apb_rst_n`` still reaches its
+synchronous resets at once, and nothing there keeps a value through the reset
+behind a register that the reset clears (``apb_prdata`` is loaded on the
+acknowledge).
+
+At power-up the core runs from its power-up state for the two or three edges
+before it takes the reset, so lanes may collide on a bank and write a row then.
+The memories hold no loaded contents at that time. The testbench and the
+four-state run turn the design's assertions on once the core is in reset.
+
+``REVISION`` stays 1, since no register or timing that software sees has
+changed (document *Hasparren-WDF engine interface*, section *Release
+identification*).
+
+The ECO
+-------
+
+The changed endpoints are five: the first stage's data (the inverted port,
+one copied inverter), and the data and clear pins of ``in_ready`` and
+``out_valid``. The new data function of each of these two is its old data
+net ANDed with the inverted reset, which the layout already has, so each takes
+one AND2 behind its old net instead of a copied cone. Their clear pins take
+the port's net behind its input buffer. The set pins of the two synchronizer
+flops, which keep their cells from the layout, are tied high by a tie cell
+each.
+
+The bypass cells do not change the function, so no endpoint shows them. The
+ECO stage takes a cell that the RTL instantiates and the layout lacks as a
+change of structure: it copies the cell and lets it drive the layout's net of
+the same value at the root of its tree, here the core reset, whose old driver,
+the AOI222, is swept with the buffers that only fed it.
+
+Synthesis names 48 registers of the new netlist after another kind of flop
+than the layout does (``$_DFF_P_`` for ``$_SDFF_PP0_``, say) with the same
+function. The ECO stage takes a register of the same name before the ``$``
+for the layout's register, and the equivalence check's copy of the netlist
+takes the new names.
+
+The ECO's targets
+-----------------
+
+Start cells are held through repair and locked through placement, as for
+release 1.1. The bounds of the sign-off configuration come from the trial on
+release 1.1's layout (run record *Release 1.2, the core reset on clock
+edges*):
+
+=====================  =========  =====  ===================================================
+Figure                 ECO trial  Bound  Derivation
+=====================  =========  =====  ===================================================
+``cells_added``        11         13     eight cells of the change (four copied, two AND2,
+                                         two tie cells) and the repair's buffers (three),
+                                         with two more
+``cells_removed``      5          6      the bypass gate, its two buffers, the set pin's
+                                         buffer and the first stage's tie cell, with one more
+``cells_resized``      0          0      start cells are held
+``cells_moved``        0          0      start cells are locked
+``nets_rerouted``      29         32     21 nets whose pins changed and the neighbours that
+                                         the router rips up, with about a tenth more
+=====================  =========  =====  ===================================================
+
+A second copy of any cone, or a repair that buffers a shared net again as in
+the first trial, breaks these bounds. The block's targets are those of release
+1.0, unchanged.

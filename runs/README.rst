@@ -57,6 +57,9 @@ Run                              Stage         WNS (ps)    TNS (ns)    Hold (ps)
 ``functional-eco``               ECO           0           0           6.2         2,282     0    99,075      28,986
 ``ci-eco1``                       ECO           0           0           6.2         2,282     0    99,075      28,986
 ``release-1.1``                  ECO           0           0           6.2         2,282     0    99,075      28,986
+``eco2-cones``                   ECO           0           0           6.2         n/a       0    99,181      28,994
+``eco2-gates``                   ECO           0           0           6.2         n/a       0    unrecorded  28,988
+``reset-eco``                    ECO           0           0           6.2         2,302     0    99,081      28,986
 ===============================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -65,7 +68,9 @@ Their hold is that of the ECO stage's report, which takes the shift mode's
 scan inputs in too and reads 6.2 ps on its start as on its result, and the
 overflow of ``functional-eco`` is that of its placement routed afresh (``make
 route-overflow``), 2,282 tracks against 1,083 for the layout of
-``clock-macro-feed`` routed the same way. ``eco1-cones`` gives the cells of
+``clock-macro-feed`` routed the same way. The release 1.2 rows start from the
+layout of ``functional-eco``, and the overflow of ``reset-eco`` is read the
+same way. ``eco1-cones`` gives the cells of
 the synthesized release 1.1 netlist. The area is the placed cells' and macros' area from the placement
 report, except for ``synth-l6``, whose figure is the synthesized area. The
 three synthesis trials give synthesized cells at six lanes without the macros.
@@ -156,3 +161,10 @@ Records
   what failed on the way (``eco1-cones``, ``eco1-trial``, ``functional-eco``),
   its sign-off run (``signoff-eco1``), the CI run and the release run of
   release 1.1 (``ci-eco1``, ``release-1.1``).
+- ``reset_eco.rst``: release 1.2 as a functional ECO on the routed layout of
+  release 1.1: the bank models' pin check and the core resets at random
+  phases, the five endpoints, the AND2 behind an old net, the scan bypass
+  from kit cells that takes over the core reset tree, what failed on the way
+  (``bench-reset-phases``, ``eco2-cones``, ``eco2-gates``, ``eco2-crossings``,
+  ``crossings-narrowed``, ``release-1.1-def``, ``release-1.1-rebuild``,
+  ``reset-eco``), and its sign-off run (``signoff-eco2``).

@@ -19,7 +19,7 @@ gds = "$build/final/wdf_engine.gds"
 [frozen]
 start = "$release/final/wdf_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "removed: the core reset bypass gate that the kit cells replace and the buffers that fed the synchronizer's set pins and that gate, swept by the ECO stage"
+reason = "removed: the core reset's bypass gate that the kit cells replace, the buffers that fed it and a set pin, and the tie cell of the first stage's constant data, swept by the ECO stage"
 [[rebuilt]]
 committed = "signoff/wdf_engine_eco2.frozen.toml"
 built = "$build/frozen_except.toml"
