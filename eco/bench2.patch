@@ -245,7 +245,7 @@ index 9602bc0..3483ed4 100644
 +
  endmodule
 diff --git a/tb/wdf_engine_tb.sv b/tb/wdf_engine_tb.sv
-index 129e8d3..3930765 100644
+index 129e8d3..ac232c6 100644
 --- a/tb/wdf_engine_tb.sv
 +++ b/tb/wdf_engine_tb.sv
 @@ -1041,13 +1041,21 @@ module wdf_engine_tb;
@@ -293,7 +293,28 @@ index 129e8d3..3930765 100644
        fail($sformatf("%s pending at the core reset ended %0.1f ns later without pslverr", what,
                       ended - asserted));
      end
-@@ -1538,6 +1550,146 @@ module wdf_engine_tb;
+@@ -1425,7 +1437,12 @@ module wdf_engine_tb;
+   task automatic scan_mode_reset();
+     string what;
+     longint edges;
++    logic [31:0] tolerance;
+     what = "core reset in scan mode";
++
++    // a register that the bypassed reset must clear
++    tolerance = $urandom | 32'h1;
++    apb_write_check(TOL_REG, tolerance, 1'b0, what);
+     scan_mode = 1'b1;
+     #(random_ns(0.0, APB_PERIOD_NS));
+     fork
+@@ -1457,6 +1474,7 @@ module wdf_engine_tb;
+     // back to functional mode once the synchronizer has released too
+     wait_core_cycles(4);
+     scan_mode = 1'b0;
++    apb_read_check(TOL_REG, 32'h0, 32'hFFFF_FFFF, 1'b0, {what, ", TOL after the reset"});
+     first_write_after_core_reset(what);
+     apb_read_check(ERROR_REG, 32'h1, 32'h1, 1'b0, {what, ", LONG_FRAME after a beat with no channel"});
+     apb_write_check(ERROR_REG, 32'h1, 1'b0, what);
+@@ -1538,6 +1556,146 @@ module wdf_engine_tb;
               apb_reset_wait_max);
    endtask
  
@@ -440,7 +461,7 @@ index 129e8d3..3930765 100644
    // runs
  
    task automatic read_identity();
-@@ -1866,6 +2018,7 @@ module wdf_engine_tb;
+@@ -1866,6 +2024,7 @@ module wdf_engine_tb;
      void'($value$plusargs("period_ns=%f", core_period_ns));
      void'($value$plusargs("cycle_limit=%d", cycle_limit));
      void'($urandom(seed));
@@ -448,7 +469,7 @@ index 129e8d3..3930765 100644
      apb_phase_ns = random_ns(0.0, APB_PERIOD_NS);
      $display("test %s, seed %0d, core_clk %0.3f ns, apb_clk phase %0.3f ns", test_name, seed,
               core_period_ns, apb_phase_ns);
-@@ -1939,6 +2092,7 @@ module wdf_engine_tb;
+@@ -1939,6 +2098,7 @@ module wdf_engine_tb;
        end
        "single": check_single();
        "frames": check_launch_spacing();
