@@ -23,7 +23,7 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)
 CHECK_PLAN := place,model-tests+eco2-model-tests+eco2-signoff-sources \
 	layout,check-floorplan+early,eco2-mutants \
 	eco2-gds,routed+release-def \
-	eco2-routed+eco-def,eco2-equivalence+eco2-make-targets,eco2-make-fourstate+eco2-make-scan-shift
+	eco2-routed+eco-def+eco2-def,eco2-equivalence+eco2-make-targets,eco2-make-fourstate+eco2-make-scan-shift
 CHECK_SIDE_THREADS := 4
 CHECK_LOGS := $(BUILD)/reports/check
 
