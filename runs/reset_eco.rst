@@ -92,8 +92,12 @@ three repair buffers. The five removed ones are the AOI222, the two buffers
 that fed its second-stage and ``scan_mode`` inputs, the hold buffer that took
 the port to a set pin, and the tie cell that gave the first stage its
 constant data. Repair aimed at 40 ps on the touched logic and reached about
-29 ps on the ``in_ready`` data path in the flow's estimate. After routing and
-extraction the worst path of the block is the one of release 1.1.
+29 ps on the ``in_ready`` data path in the flow's estimate, with the AND2 sized
+up to ``AND2x4``. The flow's worst path after routing and extraction is
+release 1.1's (44.5 ps), but sign-off reads the path from ``in_frame`` through
+the AND2 to ``in_ready`` as the block's worst, with 54.0 ps at SS against
+65.9 ps on release 1.1's worst path and 75.9 ps on this one before the
+change.
 
 What failed on the way
 ----------------------
@@ -145,3 +149,56 @@ Run ``release-1.1-def`` is ``make eco-gds`` in a fresh checkout of commit
 c47d0d5 on release 1.0's checked layout. Its final DEF gives the checksum of
 ``runs/release_1_1_def.txt``, and the ECO stage's scripts of release 1.2
 rebuild the same DEF byte for byte (run ``release-1.1-rebuild``).
+
+Sign-off
+--------
+
+The first whole sign-off run on the ECO's layout, at commit ``e33936b`` with
+``--record``, passed every check, but its mutant check left a survivor that
+the change had brought: mutant 20, the scan bypass's NOR2 input stuck at 1, so
+that the port could not reset the core in ``scan_mode``. The bench's core
+reset in scan mode now also requires ``TOL`` to read 0 after it, and that
+mutant applied by hand fails ``test=resets``. The whole run was made again at
+commit ``68c76c5`` with ``--record`` (run ``signoff-eco2``,
+configuration ``signoff/wdf_engine_eco2.toml``), and ended::
+
+    PASS  crossings    9 of 9 items passed, 467 s
+    PASS  mutants      2 of 2 items passed, 3383 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 354 s
+    SIGNOFF PASS wdf_engine_eco2: 31 passed; not applicable: antenna, levels, record
+
+Setup is +54.0 ps at SS and hold +7.1 ps at FF, the static drop 0.93% on
+``VDD`` and 1.11% on ``VSS``, coverage 100% of lines and branches, and
+mutants 30 of 30 and 18 of 20 (survivors 100 and 108, the pair that release
+1.1 leaves too). The seven planted faults each fail a bench run, among them
+the core reset asserted at once again and ``in_ready`` cleared only on a
+clock edge. The bench's eleven runs took 46 s.
+
+The project's scripts on the same layout (``make eco2-signoff`` before the
+second sign-off run, whose layout and netlists are the same): the views check
+passed (``VIEWS PASS``, 433 of 438 port checks exact at SS and 434 at FF),
+``make targets`` (insertion 305.2 and 174.6 ps, skew 31.6 and 22.6 ps at SS
+and FF, 99.40% of flops gated, 9.11% SLVT), ``make power-ratios`` (idle
+11.0%, 16 of 64 channels 34.4%), the equivalence proof, the scan shift and the
+four-state run. ``make eco2-lef-pins`` found release 1.0's outline and pins,
+and ``make eco2-equivalence-faults`` and ``make eco2-lef-pins-faults`` failed
+on their broken inputs as they should. Routed afresh, the placement gives
+2,302 tracks of global-route overflow (``make eco2-make-route-overflow``),
+against 2,282 for release 1.1's.
+
+CI run
+------
+
+``ci-eco2`` is ``.ci/run`` in a clean clone of commit ``86afe94``, beside the
+whole sign-off runs, and every step passed in 64 minutes::
+
+    check: eco2-mutants     passed    871 s
+    check: routed           passed   1507 s
+    check: eco2-routed      passed   1379 s
+    check: eco2-equivalence passed     47 s
+    check: eco-def          passed      4 s
+
+Its final DEFs of releases 1.0, 1.1 and 1.2 equalled the recorded checksums,
+and the DEF of release 1.2 is now checked in CI too (``make eco2-def``). Not
+run: the sign-off command with the release bars on release 1.2.
