@@ -116,8 +116,9 @@ worst setup and hold slack with the sign-off run's at the same corner. The
 model may read at most 2 ps and 5% of the delay inside the block that the
 check spans more slack than sign-off, and at most 2 ps and 10% of it less,
 because a pessimistic model costs the chip margin but hides no miss. In run
-``functional-eco`` all 438 port checks at each corner kept within that
-tolerance, 434 of them exact, against the timing of ``signoff-eco1``. The
+``reset-eco`` all 438 port checks at each corner kept within that tolerance,
+433 of them exact at SS and 434 at FF, against the timing of
+``signoff-eco2``. The
 largest difference was 23.7 ps at SS on ``apb_prdata[11]``, where the model
 reads less setup slack than sign-off on a delay of about 400 ps. It comes from
 the flow's extraction of the M2 net ahead of that port's buffer, which reads
@@ -130,8 +131,9 @@ Outline and pins
 The die is 253.530 x 169.020 um. Signal routing inside stops at M7, and the
 abstract closes M1 to M7 over the whole outline, so the chip routes no signal
 wire across the block. The pins stand on the edges as the specification
-places them (run ``functional-eco``, ``make check-views``). Release 1.1 has
-the same outline and pins as release 1.0 (``make eco-lef-pins``):
+places them (run ``reset-eco``, ``make check-views``). Releases 1.1 and 1.2
+have the same outline and pins as release 1.0 (``make eco-lef-pins``, ``make
+eco2-lef-pins``):
 
 =====  =====  =======  =====================================================
 Edge   Pins   Layer    Ports
@@ -155,8 +157,8 @@ Both clocks enter without a divider or a generated clock. The port budgets
 count from the mean clock arrival at the block's registers, not from the
 pin, so the chip balances that arrival against the registers of the sample
 fabric and the host bridge. The mean arrivals are sign-off's
-(``signoff-eco1``). The insertion delay and skew come from the target
-check (``make targets``, run ``functional-eco``), which takes the
+(``signoff-eco2``). The insertion delay and skew come from the target
+check (``make targets``, run ``reset-eco``), which takes the
 arrivals without derates over every register and SRAM clock pin.
 
 =============================================  =================  =================
@@ -164,7 +166,7 @@ Figure                                         SS                 FF
 =============================================  =================  =================
 ``core_clk`` mean register arrival             288.9 ps           170.0 ps
 ``core_clk`` latest arrival (insertion delay)  305.2 ps           174.6 ps
-``core_clk`` skew                              31.5 ps            22.6 ps
+``core_clk`` skew                              31.6 ps            22.6 ps
 ``core_clk`` reference register, early, late   268.3, 313.1 ps    157.2, 182.7 ps
 ``apb_clk`` mean register arrival              116.3 ps           68.6 ps
 ``apb_clk`` reference register, early, late    103.4, 125.5 ps    61.9, 74.2 ps
@@ -174,8 +176,9 @@ The insertion delay must stay at most 380 ps and the skew at most 60 ps, as
 the specification requires. The reference registers are those that
 sign-off's constraints chose at each corner, and their arrivals, with 5%
 OCV, come from the layout's own extraction (``views_clock_arrivals.tsv`` in
-the build's reports, run ``functional-eco``). The new flop of release 1.1
-moved the ``core_clk`` reference to another register near the mean.
+the build's reports, run ``reset-eco``). The new flop of release 1.1
+moved the ``core_clk`` reference to another register near the mean, and
+release 1.2 kept it.
 
 Timing at the boundary
 ======================
@@ -185,31 +188,34 @@ The block was closed with the budgets of the interface document (section
 5 ns on APB, each way, with ``BUFx4_ASAP7_75t_R`` driving every input and
 10 fF on every output. ``in_ready``, ``out_valid``, ``out_data`` and
 ``out_frame`` come straight from flip-flops. The worst slack of each
-interface within those budgets, from the models in run ``functional-eco``
-with the figure of ``signoff-eco1`` beside it, is:
+interface within those budgets, from the models in run ``reset-eco`` with
+the figure of ``signoff-eco2`` beside it, is:
 
 ==========  ======  ===========  ============  =====================
 Interface   Check   Model, SS    Model, FF     Sign-off, SS / FF
 ==========  ======  ===========  ============  =====================
-Ingress     setup   75.7 ps      242.8 ps      75.9 / 237.7 ps
-Ingress     hold    77.0 ps      11.4 ps       74.7 to 84.5 / 14.5 ps
-Egress      setup   102.3 ps     291.8 ps      106.9 / 292.1 ps
-Egress      hold    27.2 ps      8.0 ps        35.1 / 11.1 ps
+Ingress     setup   56.6 ps      233.7 ps      54.0 / 228.7 ps
+Ingress     hold    77.7 ps      12.4 ps       74.7 to 84.7 / 15.2 ps
+Egress      setup   101.8 ps     292.2 ps      107.1 / 292.8 ps
+Egress      hold    27.9 ps      9.0 ps        35.3 / 11.9 ps
 APB         setup   4,615.1 ps   4,793.8 ps    at most 4,625.9 / 4,799.9 ps
 APB         hold    40.6 ps      9.5 ps        41.5 / 9.6 ps
 ==========  ======  ===========  ============  =====================
 
 Sign-off keeps only the worst path of each endpoint, so for an input it may
 give a range, and the APB setup figure is a bound. The worst port hold
-slack of the models is 8.0 ps at FF on ``out_ready``, and that of sign-off
-9.6 ps at FF on ``apb_paddr``.
+slack of the models is 9.0 ps at FF on ``out_ready``, and that of sign-off
+9.6 ps at FF on ``apb_paddr``. Release 1.2's AND2 before ``in_ready`` took
+the ingress setup slack at SS from 75.9 ps to 54.0 ps in sign-off, and that
+path now sets the block's setup margin.
 
 Hold inside the block keeps a margin for the chip. Timing of a chip with a
 block flat in it can read the block's inner hold paths 4 to 6 ps worse than
 the block alone, so the ECO stage repairs hold to 10 ps on its own
-extraction, and the ECO of release 1.1 repaired the logic that it touched to
-the same 10 ps. Sign-off reads 7.1 ps of hold slack at FF and 65.9 ps of setup
-slack at SS (``signoff-eco1``, as ``signoff-closure`` read on release 1.0),
+extraction, and the ECOs of releases 1.1 and 1.2 repaired the logic that
+they touched to the same 10 ps. Sign-off reads 7.1 ps of hold slack at FF and
+54.0 ps of setup slack at SS (``signoff-eco2``; release 1.0 read 7.1 and 65.9
+ps in ``signoff-closure``),
 which leaves 1.1 to 3.1 ps of hold for flat timing. A larger hold margin was tried and cost far more setup than it
 gave hold (run record *Hold margin for the chip*).
 
@@ -222,12 +228,12 @@ it, 1.5%, and leave 1.5% to the chip from its bumps to the block's M9 pins.
 Fed over its M9 pins, the block's own drop is 0.93% on ``VDD`` and 1.11% on
 ``VSS``, with the macros drawing the specification's
 estimate (2.0 mW per 256x64 or 128x64 macro and 3.5 mW per 256x128 or 64x256
-macro) on top of their Liberty power (``signoff-eco1``). Both drops rest on
+macro) on top of their Liberty power (``signoff-eco2``). Both drops rest on
 that estimate.
 
 The power of the standard cells, at the typical corner (TT, 0.7 V, 25 C),
 comes from the testbench's own runs on the routed netlist with extracted
-wires (``make power-ratios``, run ``functional-eco``):
+wires (``make power-ratios``, run ``reset-eco``):
 
 ==========================================  ==============  ==========================
 Workload                                    Power           Source
@@ -237,7 +243,7 @@ Idle, queues empty, standard cells          1.33 mW         ``make power-ratios`
 16 of 64 channels, standard cells           4.18 mW         ``make power-ratios``
 Macros, their Liberty views (estimate)      50.0 mW         ``make power-ratios``
 Macros, specification (estimate)            37.5 mW         specification
-Full load, macros included (estimate)       100.1 mW        ``signoff-eco1``
+Full load, macros included (estimate)       100.1 mW        ``signoff-eco2``
 ==========================================  ==============  ==========================
 
 Resets
@@ -248,15 +254,14 @@ the clocks. Each must stay low for at least 100 ns, which is 105 ``core_clk``
 and 10 ``apb_clk`` cycles, with both clocks running. The core takes
 ``core_rst_n`` through a synchronizer of ``core_clk`` on assertion and on
 release, and ``apb_rst_n`` is released through a synchronizer of ``apb_clk``,
-so the chip needs no reset sequencing between them. In releases 1.0 and 1.1
-the core took ``core_rst_n`` at once, and a bank macro in use could lose its
-row (document *Hasparren-WDF engine specification*, section *Release 1.2*).
-On those releases the host reloads the coefficient and table memories after
-a core reset that came during traffic. The interface document (section *Resets*) gives the whole behaviour,
-and the testbench's run ``test=resets`` tests each reset alone in
-mid-traffic, both together and an access in the first cycle after each
-(``signoff-eco1``). An APB access just after a reset waits up to 7
-``apb_clk`` cycles, within its bound of 8 (``signoff-eco1``).
+so the chip needs no reset sequencing between them. The interface document
+(section *Resets*) gives the whole behaviour, and what releases 1.0 and 1.1
+did differently. The testbench's run ``test=resets`` tests
+each reset alone in mid-traffic, both together, an access in the first cycle
+after each, and six core resets at random phases of ``core_clk`` while passes
+run, with the bank models checking that their pins change only on clock
+edges (``signoff-eco2``). An APB access just after a reset waits up to 7
+``apb_clk`` cycles, within its bound of 8 (``signoff-eco2``).
 
 =====================  =====================================================
 Reset alone            Effect
@@ -277,7 +282,7 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
 shift at 100 MHz in shift mode with ``scan_en`` and ``scan_mode`` at 1 and
 both clocks in the same phase. Chains 0 to 6 and 14 hold 1,540 flops and the
-others 1,539 (run ``functional-eco``). Every scan flop passes its bit on
+others 1,539 (run ``reset-eco``). Every scan flop passes its bit on
 from its inverted output, so ``scan_out[i]`` gives the bit shifted in as many
 shifts earlier as the chain is long, inverted where that length is odd
 (chains 7 to 13 and 15). The 89 ``apb_clk`` flops head chain 0 at positions
@@ -285,14 +290,15 @@ shifts earlier as the chain is long, inverted where that length is odd
 last bit through the low phase of ``apb_clk``, and then the ``core_clk``
 flops. The flow writes the order of every chain to ``scan_chains.tsv`` in the
 build folder (chain, position, instance). ``make scan-shift`` shifted a
-pattern through every chain of the routed netlist (run ``functional-eco``).
+pattern through every chain of the routed netlist (run ``reset-eco``).
 
 Release 1.1 changed chain 14 alone. Its new flop, ``ERROR`` bit 2
 (``u_regs.error_flags[2]``), stands at position 1,154, between lane 1's
 ``read_address[3]`` and ``read_address[2]``, so every flop after it moved one
 place down, the chain grew from 1,539 to 1,540 flops, and its ``scan_out``
 is no longer inverted. A chip-level test of release 1.0 must take the new
-description for that chain.
+description for that chain. Release 1.2 added no flop, and its chains are
+those of release 1.1.
 
 Throughput
 ==========
@@ -300,10 +306,10 @@ Throughput
 The block runs three lanes. The requirements allow 1,024/L cycles per
 channel sample, which is 341.3 at three lanes, so one 64-channel frame may
 take 21,846 core cycles, a frame rate of 48.06 kHz at 1.05 GHz. At full load
-the testbench measures 329.53 cycles per sample (``signoff-eco1``). The
+the testbench measures 329.53 cycles per sample (``signoff-eco2``). The
 paced run ``test=paced_throughput`` offers 64-channel frames every 21,846
 cycles and keeps 543 cycles of margin in its worst frame (figure
-``bench_throughput_frame_margin_cycles`` of ``signoff-eco1``). 64 channels
+``bench_throughput_frame_margin_cycles`` of ``signoff-eco2``). 64 channels
 at 96 kHz is the six-lane case, and this block does not carry it. It carries 32
 channels at 96 kHz (``test=paced32``).
 

@@ -1159,18 +1159,11 @@ release 1.0's layout* gives the trial and what failed on the way.
 Release 1.2
 ===========
 
-Release 1.2 makes a core reset keep the bank macros' setup and hold. In
-releases 1.0 and 1.1 the core reset synchronizer was set at once by
-``core_rst_n``, and every bank group gated its macros' chip enables with that
-reset, so ``ce_in`` of a macro in use could change at any moment, also inside
-the 50 ps of setup or hold around a ``core_clk`` edge that the macros'
-Liberty gives. A reset during traffic met that window on a bank in use about
-once in ten (100 ps of each 952 ps period), and the macro's row, or its whole
-contents, was then undefined, with no flag. The engine never rewrites
-coefficient or table rows, so every channel that used them gave wrong probes
-until the host reloaded them. Release 1.2 is made as a functional ECO on the
-routed layout of release 1.1. The RTL change is ``eco/rtl2.patch``, which make
-applies after ``eco/rtl.patch``.
+Release 1.2 makes a core reset keep the bank macros' setup and hold, so that
+the memories keep their contents through a reset at any moment (design review
+row 46). It is made as a functional ECO on the routed layout of release 1.1.
+The RTL change is ``eco/rtl2.patch``, which make applies after
+``eco/rtl.patch``.
 
 The reset
 ---------
