@@ -19,7 +19,7 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)
 # (joined by +) one after another.
 # The first lane of a group takes THREADS and the others CHECK_SIDE_THREADS. Every step runs,
 # with its output in a log of its own that is printed when its group ends, and the target
-# fails at the end if any step failed.
+# fails at the end unless every step has a line that says it passed.
 CHECK_PLAN := place,model-tests+eco2-model-tests+eco2-signoff-sources \
 	layout,check-floorplan+early,eco2-mutants \
 	eco2-gds,routed+release-def \
@@ -53,7 +53,10 @@ check:
 		done; \
 	done; \
 	cat $(BUILD)/reports/check.txt; \
-	if grep -q FAILED $(BUILD)/reports/check.txt; then echo "check: failed"; exit 1; fi
+	steps=$$(echo $(CHECK_PLAN) | tr ' ,+' '\n\n\n' | grep -c .); \
+	passed=$$(grep -c '^check: .* passed ' $(BUILD)/reports/check.txt); \
+	if [ "$$passed" != "$$steps" ]; then echo "check: failed, $$passed of $$steps steps passed"; exit 1; fi; \
+	echo "check: all $$steps steps passed"
 
 # the routed layout and the netlists of the ECO stage, for the checks that read them
 layout: gds $(BUILD)/$(ROUTED_STAGE).v $(BUILD)/$(ROUTED_STAGE)_functional.v
