@@ -60,6 +60,8 @@ Run                              Stage         WNS (ps)    TNS (ns)    Hold (ps)
 ``eco2-cones``                   ECO           0           0           6.2         n/a       0    99,181      28,994
 ``eco2-gates``                   ECO           0           0           6.2         n/a       0    unrecorded  28,988
 ``reset-eco``                    ECO           0           0           6.2         2,302     0    99,081      28,986
+``ci-eco2``                      ECO           0           0           6.2         2,302     0    99,081      28,986
+``ci-release-1.2``               ECO           0           0           6.2         2,302     0    99,081      28,986
 ===============================  ============  ==========  ==========  ==========  ========  ===  ==========  ==========
 
 Cells count every placed instance but the macros (taps and port buffers
@@ -167,4 +169,5 @@ Records
   from kit cells that takes over the core reset tree, what failed on the way
   (``bench-reset-phases``, ``eco2-cones``, ``eco2-gates``, ``eco2-crossings``,
   ``crossings-narrowed``, ``release-1.1-def``, ``release-1.1-rebuild``,
-  ``reset-eco``), and its sign-off run (``signoff-eco2``).
+  ``reset-eco``), its sign-off run (``signoff-eco2``) and its CI runs
+  (``ci-eco2``, ``ci-release-1.2``).

@@ -200,5 +200,15 @@ whole sign-off runs, and every step passed in 64 minutes::
     check: eco-def          passed      4 s
 
 Its final DEFs of releases 1.0, 1.1 and 1.2 equalled the recorded checksums,
-and the DEF of release 1.2 is now checked in CI too (``make eco2-def``). Not
-run: the sign-off command with the release bars on release 1.2.
+and the DEF of release 1.2 is now checked in CI too (``make eco2-def``).
+
+A second trial, whose clone was removed under it by mistake, ran no step and
+still ended with exit 0: ``make check`` failed only on ``FAILED`` lines, which
+could not be written. It now fails unless every step of the plan has a line
+that says it passed. ``ci-release-1.2`` is ``.ci/run`` in a clean clone of
+commit ``87289c3`` with nothing else on the machine: all 18 steps passed in
+63 minutes, the longest release 1.0's routed checks (1,482 s), release 1.2's
+routed checks (1,242 s) and its mutant check (931 s), and the three DEFs
+equalled their checksums.
+
+Not run: the sign-off command with the release bars on release 1.2.
